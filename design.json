@@ -88,7 +88,8 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/ipr_func.sdc"
+      "constraints/ipr_func.sdc",
+      "constraints/ipr_func_scan.sdc"
     ]
   },
   "goal": {

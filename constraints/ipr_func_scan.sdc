@@ -27,13 +27,3 @@ set_output_delay {*}$core_edge 0 [get_ports $core_scan_outputs]
 
 set_input_delay  {*}$fabric_edge 0 [get_ports {scan_in[18] scan_in[19]}]
 set_output_delay {*}$fabric_edge 0 [get_ports {scan_out[18] scan_out[19]}]
-
-# ----------------------------------------------------------------------------
-# Exceptions
-# ----------------------------------------------------------------------------
-
-# The scan ports carry data only in shift, at 100 MHz, where the shift mode
-# times them. Setup is waived here and hold is kept, so that the flow still
-# repairs hold between the ports and the chain ends.
-set_false_path -setup -from [get_ports scan_in[*]]
-set_false_path -setup -to   [get_ports scan_out[*]]

@@ -60,102 +60,200 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal ${signal_layer_bottom}-${signal_layer_top} -clock M4-${signal_layer_top}
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins off the tree
+# Clock leaves
 # ----------------------------------------------------------------------------
 
-# The tree builder gives macros a tree of their own, which arrives well
-# before the flops. The SRAM clock pins are taken off core_clk here and
-# joined to the nearest register leaf after the tree is built.
-set sram_clock_pins {}
+# Each clock gate of synthesis serves up to 570 flops spread over 60 um or
+# more, and the tree builder balanced those branches against the ungated
+# ones only to within 70 ps. Every register cluster of about 20 flops gets
+# its own leaf driver instead: a clone of its clock gate, or a buffer for
+# ungated registers and each SRAM. The tree is then built over the leaf
+# drivers alone, which all load alike.
+set leaf_size        20
+set leaf_gate        [[ord::get_db] findMaster ICGx4_ASAP7_75t_$primary]
+set leaf_buffer      [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary]
+set sram_leaf_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_$primary]
+set dbu              [$block getDbUnitsPerMicron]
+
+# Clusters of pins by place, as {{x y} pins} pairs, by k-means seeded along x
+proc cluster_pins {pins count} {
+  set points {}
+  foreach pin $pins {
+    lassign [$pin getAvgXY] found x y
+    lappend points [list $x $y $pin]
+  }
+  set points [lsort -real -index 0 $points]
+  set centres {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend centres [lrange [lindex $points [expr {int(($i + 0.5) * [llength $points] / $count)}]] 0 1]
+  }
+  for {set pass 0} {$pass < 12} {incr pass} {
+    set groups [lrepeat $count {}]
+    foreach point $points {
+      lassign $point x y
+      set best 0
+      set best_distance -1
+      set index 0
+      foreach centre $centres {
+        set distance [expr {abs($x - [lindex $centre 0]) + abs($y - [lindex $centre 1])}]
+        if {$best_distance < 0 || $distance < $best_distance} {
+          set best $index
+          set best_distance $distance
+        }
+        incr index
+      }
+      lset groups $best end+1 $point
+    }
+    set centres {}
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach point $group {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+      }
+      set size [expr {max(1, [llength $group])}]
+      lappend centres [list [expr {$sum_x / $size}] [expr {$sum_y / $size}]]
+    }
+  }
+  set clusters {}
+  foreach group $groups centre $centres {
+    if {[llength $group]} {
+      set cluster_pins {}
+      foreach point $group {
+        lappend cluster_pins [lindex $point 2]
+      }
+      lappend clusters [list $centre $cluster_pins]
+    }
+  }
+  return $clusters
+}
+
+proc place_at {inst x y} {
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Gated registers: the first cluster keeps the gate, the others get clones
+set gates {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram_master} {
-    set pin [$inst findITerm clk]
-    lappend sram_clock_pins $pin
-    $pin disconnect
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set clones 0
+foreach gate $gates {
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach pin [$gated_net getITerms] {
+    if {[$pin isInputSignal]} {
+      lappend loads $pin
+    }
+  }
+  set count [expr {max(1, int(ceil([llength $loads] / double($leaf_size))))}]
+  set index 0
+  foreach cluster [cluster_pins $loads $count] {
+    lassign $cluster centre pins
+    lassign $centre x y
+    if {$index == 0} {
+      $gate swapMaster $leaf_gate
+      place_at $gate $x $y
+    } else {
+      set clone [odb::dbInst_create $block $leaf_gate "[$gate getName]_leaf$index"]
+      set net [odb::dbNet_create $block "[$gated_net getName]_leaf$index"]
+      $net setSigType CLOCK
+      foreach term {CLK ENA SE} {
+        [$clone findITerm $term] connect [[$gate findITerm $term] getNet]
+      }
+      [$clone findITerm GCLK] connect $net
+      foreach pin $pins {
+        $pin disconnect
+        $pin connect $net
+      }
+      place_at $clone $x $y
+      incr clones
+    }
+    incr index
   }
 }
 
-# Registers hung straight on core_clk, whose leaves can carry an SRAM
-set core_net [[$block findBTerm core_clk] getNet]
-set free_registers {}
-foreach pin [$core_net getITerms] {
-  if {![string match ICG* [[[$pin getInst] getMaster] getName]]} {
-    lappend free_registers $pin
+# Ungated registers and SRAMs: leaf buffers on the clock ports' nets
+set leaves 0
+set clock_nets {}
+foreach port {core_clk fab_clk} {
+  set root [[$block findBTerm $port] getNet]
+  lappend clock_nets [$root getName]
+  set registers {}
+  set srams {}
+  foreach pin [$root getITerms] {
+    set master [[[$pin getInst] getMaster] getName]
+    if {$master eq $sram_master} {
+      lappend srams $pin
+    } elseif {![string match ICG* $master]} {
+      lappend registers $pin
+    }
+  }
+
+  set count [expr {max(1, int(ceil([llength $registers] / double($leaf_size))))}]
+  set index 0
+  foreach cluster [cluster_pins $registers $count] {
+    lassign $cluster centre pins
+    lassign $centre x y
+    set buffer [odb::dbInst_create $block $leaf_buffer "${port}_leaf$index"]
+    set net [odb::dbNet_create $block "${port}_leaf$index"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $net
+    foreach pin $pins {
+      $pin disconnect
+      $pin connect $net
+    }
+    place_at $buffer $x $y
+    incr index
+    incr leaves
+  }
+
+  # An SRAM clock pin loads as much as fifty flops. Its buffer stands
+  # beside the pin on the side nearer the pin.
+  foreach pin $srams {
+    set sram [$pin getInst]
+    set buffer [odb::dbInst_create $block $sram_leaf_buffer "[$sram getName]_clock_leaf"]
+    set net [odb::dbNet_create $block "[$sram getName]_clock_leaf"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $net
+    $pin disconnect
+    $pin connect $net
+
+    lassign [$pin getAvgXY] found x y
+    set outline [$sram getBBox]
+    set step [expr {round(2.0 * $dbu)}]
+    if {$x - [$outline xMin] < [$outline xMax] - $x} {
+      set buffer_x [expr {[$outline xMin] - $step - [$sram_leaf_buffer getWidth]}]
+    } else {
+      set buffer_x [expr {[$outline xMax] + $step}]
+    }
+    place_at $buffer $buffer_x $y
+    incr leaves
   }
 }
-puts "core_clk: [llength $free_registers] ungated registers, [llength $sram_clock_pins] SRAMs held off"
+puts "clock leaves: [llength $gates] gates, $clones clones, $leaves buffers"
+global_connect
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
 
-# BUFx12 throughout keeps the clock slew low over the 130 um spans of the
-# core. The rule for clock wires is assigned after repair, because repair
-# on nets that carry a rule from the tree builder stops with ODB-0445.
+# Only the clock ports' nets get a tree, since every leaf net already has
+# its driver beside its loads. BUFx12 keeps the slew low over the core.
 set tree_buffer BUFx12_ASAP7_75t_$primary
 set start [clock seconds]
-clock_tree_synthesis -buf_list $tree_buffer -root_buf $tree_buffer \
+clock_tree_synthesis -clk_nets $clock_nets -buf_list $tree_buffer -root_buf $tree_buffer \
   -apply_ndr none -repair_clock_nets
 repair_clock_inverters
-puts "tree built in [expr {[clock seconds] - $start}] s"
-
-# ----------------------------------------------------------------------------
-# SRAM clock pins on the register tree
-# ----------------------------------------------------------------------------
-
-# Leaves that drive ungated registers, by the location of their buffer
-set leaves {}
-foreach pin $free_registers {
-  set driver [[$pin getNet] getFirstOutput]
-  if {$driver ne "NULL"} {
-    lassign [$driver getAvgXY] found x y
-    dict set leaves [$driver getInst] [list $x $y]
-  }
-}
-
-# Each SRAM clock pin takes 25 fF, as much as fifty flops, so each gets a
-# tree buffer of its own beside the pin. That buffer hangs on the net that
-# feeds the nearest register leaf, so the SRAM is clocked with the flops.
-set dbu [$block getDbUnitsPerMicron]
-set master [[ord::get_db] findMaster $tree_buffer]
-set index 0
-foreach pin $sram_clock_pins {
-  lassign [$pin getAvgXY] found x y
-  set best ""
-  set best_distance 0
-  dict for {leaf location} $leaves {
-    lassign $location leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  set feed [[$best findITerm A] getNet]
-
-  set sram   [$pin getInst]
-  set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
-  set net    [odb::dbNet_create $block sram_clock_$index]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  $pin connect $net
-
-  set outline [$sram getBBox]
-  set step [expr {round(2.0 * $dbu)}]
-  if {$x - [$outline xMin] < [$outline xMax] - $x} {
-    set buffer_x [expr {[$outline xMin] - $step - [$master getWidth]}]
-  } else {
-    set buffer_x [expr {[$outline xMax] + $step}]
-  }
-  $buffer setLocation $buffer_x $y
-  $buffer setPlacementStatus PLACED
-  puts [format "SRAM %s: clock buffer on %s, beside leaf %s %.1f um away" [$sram getName] \
-    [$feed getName] [$best getName] [expr {$best_distance / double($dbu)}]]
-  incr index
-}
-global_connect
 detailed_placement
+puts "tree built in [expr {[clock seconds] - $start}] s"
 
 # ----------------------------------------------------------------------------
 # Constraints with the built tree

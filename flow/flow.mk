@@ -49,7 +49,7 @@ endef
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan pdn scan place-global place scan-stitch scan-shift cts route-global flow-ci check-floorplan ir-floorplan layout-png flow-clean
+.PHONY: synth floorplan pdn scan place-global place scan-stitch scan-shift cts route-global route-detail gds report-final flow-final flow-ci check-floorplan ir-floorplan layout-png flow-clean
 
 synth:
 	$(call flow_stage,synth,$(FLOW_BUILD)/1_synth.v,\
@@ -99,6 +99,31 @@ route-global: cts
 	$(call flow_stage,route_global,$(FLOW_BUILD)/8_route_global.odb,\
 	  $(FLOW_BUILD)/7_cts.odb flow/route_global.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(FLOW_SCAN_SDC),\
 	  $(OPENROAD) flow/route_global.tcl)
+
+route-detail: route-global
+	$(call flow_stage,route_detail,$(FLOW_BUILD)/final/ipr.final.odb,\
+	  $(FLOW_BUILD)/8_route_global.odb flow/route_detail.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(FLOW_SCAN_SDC),\
+	  $(OPENROAD) flow/route_detail.tcl)
+
+# The GDS is streamed beside the DEF, since the technology file names its
+# LEF files relative to the DEF's folder. The SRAM abstract has no layout.
+FINAL_DIR   := $(FLOW_BUILD)/final
+KLAYOUT_LYT := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+GDS_LEFS     = $(shell FLOW_HOME=$(FLOW_HOME) tclsh flow/views.tcl lef)
+GDS_CELLS    = $(shell FLOW_HOME=$(FLOW_HOME) tclsh flow/views.tcl gds)
+PYTHON_EXE  ?= python3
+
+gds: route-detail
+	$(call flow_stage,gds,$(FINAL_DIR)/ipr.gds,\
+	  $(FINAL_DIR)/ipr.def flow/views.tcl,\
+	  flow/stream_gds.sh $(FINAL_DIR) $(KLAYOUT_LYT) "$(GDS_LEFS)" "$(GDS_CELLS)")
+
+report-final: route-detail
+	$(call flow_stage,report_final,$(FLOW_BUILD)/reports/final_summary.txt,\
+	  $(FINAL_DIR)/ipr.final.odb flow/report_final.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(FLOW_SCAN_SDC),\
+	  $(OPENROAD) flow/report_final.tcl)
+
+flow-final: gds report-final
 
 # ----------------------------------------------------------------------------
 # Checks and analyses

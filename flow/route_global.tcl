@@ -83,7 +83,30 @@ if {$overflow > 0} {
   error "global route: overflow $overflow (horizontal $horizontal, vertical $vertical)"
 }
 
+# ----------------------------------------------------------------------------
+# Repair on routed parasitics
+# ----------------------------------------------------------------------------
+
+# Setup reads worse with the router's layers than with the placement
+# estimate, and the repair buffers are routed incrementally.
+set_dont_use $dont_use_cells
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
+puts "before repair: setup [format %.1f [sta::worst_slack -scene ss -max]] hold [format %.1f [sta::worst_slack -scene ff -min]]"
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -repair_tns 100 -max_passes 10
+repair_timing -hold -hold_margin 8 -max_buffer_percent 5
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/route_global_congestion_repair.rpt
+check_placement -verbose
+
+tee -variable route_log "global_route -start_incremental"
+set overflow_lines [regexp -all -inline {Total[^\n]*} $route_log]
+
 write_db $build/8_route_global.odb
+set_case_analysis 0 [get_ports scan_en]
 
 # ----------------------------------------------------------------------------
 # Timing with global-route parasitics

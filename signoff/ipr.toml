@@ -16,7 +16,7 @@ gds   = "build/flow/final/ipr.gds"
 # ----------------------------------------------------------------------------
 [[mode]]
 name = "func"
-sdc  = ["constraints/ipr_func.sdc"]
+sdc  = ["constraints/ipr_func.sdc", "constraints/ipr_func_scan.sdc"]
 
 [[mode]]
 name = "shift"
@@ -80,3 +80,11 @@ reason = "fabric reset pin into its own synchronizer"
 what   = "unread_input"
 names  = ["cmd_data[0]", "cmd_data[1]", "cmd_data[2]"]
 reason = "reserved bits of every command packet, ignored by the block"
+
+# ----------------------------------------------------------------------------
+# Coverage exclusions
+# ----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "ipr_window"
+text   = ["default: begin"]
+reason = "bank states run from 0 to 6, so no input reaches code 7"

@@ -1,0 +1,78 @@
+# ============================================================================
+# route_detail.tcl : detailed routing, fill and the final database
+# ============================================================================
+
+source flow/platform.tcl
+source flow/settings.tcl
+set build   $::env(FLOW_BUILD)
+set reports $build/reports
+set final   $build/final
+file mkdir $reports $final
+set_thread_count $threads
+
+# ----------------------------------------------------------------------------
+# Views at both corners
+# ----------------------------------------------------------------------------
+
+source $kit_dir/liberty_suppressions.tcl
+define_corners ss ff
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $sram_lef
+foreach corner {ss ff} {
+  foreach lib $liberty($corner) {
+    read_liberty -corner $corner $lib
+  }
+  read_liberty -corner $corner $sram_liberty
+}
+
+read_db $build/8_route_global.odb
+set block [ord::get_db_block]
+set_kit_rc
+set ::clock_tree_built 1
+read_sdc constraints/ipr_func.sdc
+read_constraints constraints/ipr_func_scan.sdc
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+if {![grt::have_routes]} {
+  error "detailed route: the database holds no global routes"
+}
+set start [clock seconds]
+set_routing_layers -signal ${signal_layer_bottom}-${signal_layer_top} -clock M4-${signal_layer_top}
+detailed_route -output_drc $reports/route_drc.rpt \
+  -or_seed 1 -droute_end_iter 64 -drc_report_iter_step 8 -verbose 1
+puts "detailed route in [expr {[clock seconds] - $start}] s"
+
+set markers [llength [[ord::get_db_block] getMarkerCategories]]
+if {![design_is_routed]} {
+  error "detailed route: the design has unrouted nets"
+}
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Decap and filler of the first flavour close every row, as the DRC deck needs.
+set fill_cells {}
+foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  lappend fill_cells ${name}_ASAP7_75t_$primary
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+
+# The database and DEF are written before extraction, which drops the
+# router's patches.
+write_db $build/9_route.odb
+write_db $final/ipr.final.odb
+write_def $final/ipr.def
+write_verilog $final/ipr.final.v
