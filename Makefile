@@ -51,6 +51,8 @@ sim: $(SIM_DIR)/V$(BENCH_TOP)
 # ----------------------------------------------------------------------------
 
 include flow/flow.mk
+include checks/checks.mk
+include tests/xprop/xprop.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -70,5 +72,15 @@ ci-early: flow-ci
 # Sign-off
 # ----------------------------------------------------------------------------
 
+# The whole pass from a clean checkout: the flow to GDS, the sign-off run
+# and the project's own checks. Each part runs even after another failed,
+# and the target fails at the end if any did.
 signoff:
-	$(SIGNOFF) run $(CONFIG)
+	$(MAKE) flow-final
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory xprop || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a part failed"; fi; \
+	exit $$status

@@ -1,0 +1,61 @@
+# ============================================================================
+# checks.mk : the project's own checks of the finished layout
+# ============================================================================
+
+OWN_CHECKS_MK := $(lastword $(MAKEFILE_LIST))
+
+SHELL        := /bin/bash
+FLOW_HOME    ?= /opt/orfs/flow
+FLOW_BUILD   ?= build/flow
+PYTHON_EXE   ?= python3
+OPENROAD     ?= openroad -no_init -no_splash -exit
+
+export FLOW_HOME
+
+OWN_CHECK_DB     ?= $(FLOW_BUILD)/final/ipr.final.odb
+OWN_CHECK_GDS    ?= $(FLOW_BUILD)/final/ipr.gds
+OWN_CHECK_ROUTE  ?= $(FLOW_BUILD)/logs/route_global.log
+OWN_CHECK_MARKS  ?= $(FLOW_BUILD)/reports/route_global_congestion.rpt
+OWN_CHECK_LOGS   ?= $(FLOW_BUILD)/checks
+
+OWN_CHECKS := check-m7-reserved check-overflow check-slvt check-utilization check-clock
+
+.PHONY: own-checks $(OWN_CHECKS)
+
+# ----------------------------------------------------------------------------
+# All checks
+# ----------------------------------------------------------------------------
+
+# Every check runs even after one has failed, and the target fails at the
+# end. The fragment is read on its own, so the checks never start a stage.
+own-checks:
+	@failed=""; \
+	for target in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(OWN_CHECKS_MK) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks: all passed"
+
+# ----------------------------------------------------------------------------
+# Single checks
+# ----------------------------------------------------------------------------
+
+check-m7-reserved:
+	@mkdir -p $(OWN_CHECK_LOGS)
+	set -o pipefail; $(PYTHON_EXE) checks/m7_reserved.py $(OWN_CHECK_GDS) | tee $(OWN_CHECK_LOGS)/m7_reserved.log
+
+check-overflow:
+	@mkdir -p $(OWN_CHECK_LOGS)
+	set -o pipefail; tclsh checks/route_overflow.tcl $(OWN_CHECK_ROUTE) $(OWN_CHECK_MARKS) | tee $(OWN_CHECK_LOGS)/route_overflow.log
+
+check-slvt:
+	@mkdir -p $(OWN_CHECK_LOGS)
+	set -o pipefail; CHECK_DB=$(OWN_CHECK_DB) $(OPENROAD) checks/slvt_share.tcl | tee $(OWN_CHECK_LOGS)/slvt_share.log
+
+check-utilization:
+	@mkdir -p $(OWN_CHECK_LOGS)
+	set -o pipefail; CHECK_DB=$(OWN_CHECK_DB) $(OPENROAD) checks/utilization.tcl | tee $(OWN_CHECK_LOGS)/utilization.log
+
+check-clock:
+	@mkdir -p $(OWN_CHECK_LOGS)
+	set -o pipefail; CHECK_DB=$(OWN_CHECK_DB) $(OPENROAD) checks/clock_tree.tcl | tee $(OWN_CHECK_LOGS)/clock_tree.log
