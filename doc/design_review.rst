@@ -13,7 +13,7 @@ The plan was reviewed against the requirements before any design work, independe
 its writing. Concrete cases were worked through it, and each fault is given with the case
 that shows it. The plan was fixed for every finding. The findings are given in the
 following table, most serious first. The last column says whether the test or run that
-covers a finding is part of the trial netlist (now) or comes with the full layout pass.
+covers a finding exists and passes now, or comes with the layout pass.
 
 .. list-table::
    :header-rows: 1
@@ -33,8 +33,9 @@ covers a finding is part of the trial netlist (now) or comes with the full layou
      - Credit is taken for each beat at PS, and write-back never waits once a unit's last
        beat has left PS. The output FIFO then needs only the credit round trip of 4 beats,
        and it has 8.
-     - ``test=workload`` with every size, ``test=stall`` with ``rec_ready`` dropped in the
-       middle of a 32x32 unit
+     - ``test=workload``: 16 streams with every unit size, checked bit-exactly.
+       ``test=stall``: ``rec_ready`` held low for 100 to 300 cycles in the middle of 32x32
+       units, then random back-pressure
      - Now
    * - DR-2
      - High
@@ -42,7 +43,7 @@ covers a finding is part of the trial netlist (now) or comes with the full layou
        paired a predicted beat with an empty slot and shifted every later residual.
      - A residual FIFO of about 20 beats, popped at RC. PS releases a beat only when its
        residual is present.
-     - ``test=stall`` with random ``res_valid`` gaps inside units
+     - ``test=stall``: gaps of 1 to 4 cycles in ``res_valid`` inside units
      - Now
    * - DR-3
      - High
@@ -51,7 +52,8 @@ covers a finding is part of the trial netlist (now) or comes with the full layou
        32x32 unit were still to be predicted.
      - The broadcast register loads only after the previous unit's last beat leaves PS.
        Fetch is decoupled and runs ahead. The left store is split by group parity.
-     - ``test=sweep`` with every pair of sizes back to back, compared bit-exactly
+     - ``test=sweep``: every pair of unit sizes back to back and every size and mode,
+       compared bit-exactly
      - Now
    * - DR-4
      - High
@@ -61,8 +63,8 @@ covers a finding is part of the trial netlist (now) or comes with the full layou
      - Unit commands must follow the residual port's unit order. A residual whose command
        has not arrived waits. Configuration and status are handled at the port, outside
        the queues.
-     - Murphi pipeline model (``make model``), ``test=order`` with the command port
-       lagging and leading
+     - Murphi pipeline model (``make model``). ``test=order``: coding-unit order with the
+       command port lagging, then random order with it leading or lagging
      - Now
    * - DR-5
      - High
@@ -73,8 +75,9 @@ covers a finding is part of the trial netlist (now) or comes with the full layou
      - Each bank has a state. Enable requests two windows. A bank is empty only when its
        drain's last word is accepted. A request leaves only when the CTUs that it needs
        are drained. Resets return banks to empty or draining.
-     - Murphi window model (two streams, widths one and two, each reset),
-       ``test=narrow``, ``test=reset`` with ``reset=fab`` in mid-fill and mid-drain
+     - Murphi window model (two streams, widths one and two, each reset). ``test=narrow``:
+       pictures one and two CTUs wide. ``test=reset`` with ``reset=fab``: a fabric reset at
+       every word of a fill and of a drain packet
      - Now
    * - DR-6
      - High
@@ -84,8 +87,9 @@ covers a finding is part of the trial netlist (now) or comes with the full layou
      - Packets carry ``swi_last``, ``swo_last`` and ``swo_abort``. The fabric side keeps
        its framing through a core reset, aborts an outgoing packet and discards the rest
        of an incoming one. A fabric reset also resets the fabric's side of the port.
-     - ``test=reset`` with ``reset=core`` at every word of a fill and of a drain
-       packet, Murphi window model
+     - ``test=reset`` with ``reset=core``: a core reset at every word of a fill and of a
+       drain packet, and with a request or a drain word held on ``swo_``, which must end
+       with the zero abort word. Murphi window model
      - Now
    * - DR-7
      - High
@@ -95,9 +99,9 @@ covers a finding is part of the trial netlist (now) or comes with the full layou
      - Budget 630 ps. The DC sum is added in carry-save form in RB2 and resolved in PS
        beside the select. Lane indices advance in registers, so PS holds only the select.
        The edge filters share the lanes' weighted sum in PI.
-     - Placed timing at SS within 5% of the period at the trial placement, then sign-off
-       slack
-     - Now, sign-off with the full layout pass
+     - Layout pass: placement timing at SS (runs P1 to P5), then sign-off setup and hold on
+       the routed layout
+     - Layout pass
    * - DR-8
      - Medium
      - Ready flops with a synchronous clear still showed 1 in the first cycle of a reset,
@@ -106,17 +110,19 @@ covers a finding is part of the trial netlist (now) or comes with the full layou
      - Every ready is ANDed with the raw reset of each domain behind it. Clock gates are
        forced open in reset. The minimum reset lengths cover the gates and
        synchronizers.
-     - ``test=reset`` with ``reset=core``, ``fab`` and ``both`` at every word of a
-       transfer, sign-off gate-level runs from random starts, four-state simulation after
-       reset
-     - Bench now, the rest with the full layout pass
+     - ``test=reset`` with ``reset=core``, ``fab`` and ``both``: in mid-traffic, at every
+       word of a transfer and with the pin released within 11 ps of an edge. Layout pass:
+       sign-off gate-level runs from random starts. Four-state simulation of the netlist
+       (``make xprop``)
+     - Bench now, gate-level runs with the layout pass, four-state run not passing yet
    * - DR-9
      - Medium
      - Three unit commands for a disabled stream filled its queue and blocked the command
        port, with the enable and every status request behind them.
      - Configuration and status never enter the queues. The first fix, dropping such
        commands at the port, was replaced by R2-1.
-     - ``test=packets`` with commands for a disabled stream followed by status
+     - ``test=packets``: three unit commands each for ten streams that were never enabled,
+       then the status of each
      - Now
    * - DR-10
      - Medium
@@ -124,7 +130,7 @@ covers a finding is part of the trial netlist (now) or comes with the full layou
        unit, though they share no words. Units of one stream arriving together gave 3.2
        samples a cycle.
      - Scoreboard for each stream and component.
-     - ``test=workload`` with streams in turn, ``test=order`` in coding-unit order
+     - ``test=workload``: streams in turn. ``test=order``: units in coding-unit order
      - Now
    * - DR-11
      - Medium
@@ -132,15 +138,16 @@ covers a finding is part of the trial netlist (now) or comes with the full layou
        near 5% against 3%.
      - Grid analysed on the first floorplan, fed over the bump footprint, with a bump row
        over the SRAM band, wider M8 and M9 straps there, and the pairs spread if needed.
-     - Power-grid analysis on the first floorplan, sign-off IR drop
-     - Now, sign-off with the full layout pass
+     - Layout pass: IR drop on the first floorplan (run IR1), then sign-off static IR drop
+       on the routed layout
+     - Layout pass
    * - DR-12
      - Medium
      - The loop was stated as 9 and 10 cycles. Two reads from one SRAM make it 11, and a
        late scoreboard release up to 13, so the three spare stages did not exist.
      - Loop restated as 10 cycles, 11 with an above-right word. The bound applies to 4x4
        units, and the specification gives the loop for every size.
-     - ``test=loop``, figure ``loop_cycles``
+     - ``test=loop``: dependent 4x4 units of one stream, figure ``loop_cycles``
      - Now
    * - DR-13
      - Medium
@@ -148,22 +155,23 @@ covers a finding is part of the trial netlist (now) or comes with the full layou
        drain would then send stale above-right samples as a bottom row.
      - CTU size 32 or 64 in each stream's configuration. Drain length and window use
        follow it.
-     - ``test=narrow`` with CTU size 32
+     - ``test=narrow``: streams with CTUs of 32, and a change from 64 to 32 that restarts a
+       stream
      - Now
    * - DR-14
      - Low
      - Planar 32x32 needs p[32][-1] and p[-1][32], 66 samples, against a 65-sample
        broadcast register.
      - The broadcast register holds 66 samples.
-     - ``test=sweep`` with planar 32x32 under every availability pattern
+     - ``test=sweep``: planar 32x32 under all 32 availability classes
      - Now
    * - DR-15
      - Low
      - The size table counted synthesized cells. Hold buffers at the SRAMs and scan
        paths, the clock tree and repair add about 5,000, so 8 lanes place about 54,500.
      - Placed cells are budgeted. The lane rule that followed was replaced by R2-3.
-     - Cell counts at the first synthesis and placement, recorded in runs
-     - Now
+     - Layout pass: cell counts of synthesis and placement, recorded for runs P1 to P5
+     - Layout pass
 
 The review also found the following sound: the column-indexed above window and the
 row-group left store with its corner sample, for every size, component and CTU boundary,
@@ -195,8 +203,8 @@ the plan, and each is given in the following table with its fix and cover.
      - Queued and arriving commands of a disabled stream are kept and marked for
        discard. Each consumes its residual unit up to ``res_last`` with no fetch,
        write-back or output.
-     - ``test=packets`` with a disable between commands and their residuals, then a new
-       enable
+     - ``test=packets``: a disable while two commands wait for their residuals, then a new
+       enable of the same stream
      - Now
    * - R2-2
      - High
@@ -213,8 +221,9 @@ the plan, and each is given in the following table with its fix and cover.
        3 cycles, 18 lane-cycles (21 at 7 lanes), against the limit of 16.
      - ``LANES`` is fixed at 8. The placed count is recorded but does not select fewer
        lanes.
-     - ``test=peak4x4``, figures ``cycles_per_4x4`` and ``lanes``, cell counts in runs
-     - Now
+     - ``test=peak4x4``: 16 streams of 4x4 units, figures ``cycles_per_4x4`` and ``lanes``.
+       Layout pass: placed cell counts in runs
+     - Now, cell counts with the layout pass
    * - R2-4
      - High
      - ``swi_ready`` was gated by the core reset, which is asynchronous to ``fab_clk``. The
@@ -224,9 +233,9 @@ the plan, and each is given in the following table with its fix and cover.
      - ``swi_ready`` comes only from ``fab_clk`` flops. After a core reset the core side
        clears its FIFO pointers and resumes only once the fabric side confirms that
        ``swi_ready`` is low.
-     - ``test=reset`` with ``reset=core`` at every word of a fill, the sign-off
-       crossing check on the final netlist
-     - Bench now, crossings with the full layout pass
+     - ``test=reset`` with ``reset=core``: a core reset at every word of a fill. Layout
+       pass: sign-off crossing check on the final netlist
+     - Bench now, crossings with the layout pass
    * - R2-5
      - High
      - After a core reset or a disable, the fabric answered the old fill requests in
@@ -235,9 +244,10 @@ the plan, and each is given in the following table with its fix and cover.
      - The fabric side counts accepted and unanswered requests for each stream in flops
        that a core reset does not clear. After a core reset or a disable it discards that
        many fills of the stream.
-     - Murphi window model with a core reset and a disable while requests are
-       outstanding, ``test=reset`` with ``reset=core`` and slow fills, ``test=packets``
-       with a disable and a new enable
+     - Murphi window model with a core reset and a disable while requests are outstanding.
+       ``test=reset`` with ``reset=core``: fills delayed by 300 to 400 cycles, and a
+       request held on ``swo_`` across the reset. ``test=packets``: a disable with fills
+       outstanding, then a new enable
      - Now
    * - R2-6
      - Medium
@@ -246,5 +256,6 @@ the plan, and each is given in the following table with its fix and cover.
      - The residual source must send streams in turn and alternate stream parity, with
        enough beats between units of one stream and component to cover the loop. The rates are
        specified for that order only.
-     - ``test=workload`` with streams in turn, ``test=order`` in coding-unit order
+     - ``test=workload``: streams in turn, figure ``samples_per_cycle``. ``test=order``:
+       coding-unit order, which gives the lower rate
      - Now

@@ -105,12 +105,17 @@ module ipr_tb;
   localparam int TRIGGER_REQUEST = 3;
   localparam int ANY_PHASE       = 1000000;
 
+  localparam int HELD_IDLE       = 0;
+  localparam int HELD_WORD       = 1;
+  localparam int HELD_ABORT      = 2;
+
   localparam int RELEASE_IDLE     = 0;
   localparam int RELEASE_IN_RESET = 1;
   localparam int RELEASE_COUNTING = 2;
 
   string        test_name       = "workload";
   string        reset_kind      = "core";
+  string        case_name       = "";
   int unsigned  seed            = 1;
   real          core_period     = 0.84175;
   real          fab_period      = 1.6667;
@@ -196,6 +201,23 @@ module ipr_tb;
   int           trigger_sid    = 0;
   int           trigger_hold   = 0;
   bit           trigger_fired  = 1'b0;
+
+  // Word held on swo_ across a core reset
+  logic [3:0]   held_kind      = '0;
+  int           held_word      = 0;
+  bit           held_fired     = 1'b0;
+  logic [63:0]  held_data      = '0;
+  bit           held_last      = 1'b0;
+  int           held_state     = HELD_IDLE;
+  int           held_checked   = 0;
+  bit           held_now       = 1'b0;
+  tb_stream     held_owner     = null;
+
+  // Fills of the wrong length or bank, armed per stream
+  int           fill_inject    [16];
+  bit           fill_upper     [16];
+  bit           fill_injected  [16];
+  int           fill_seq       [16];
 
   // Progress and figures
   longint       core_cycle     = 0;
@@ -492,10 +514,11 @@ module ipr_tb;
     unit.res_done = 1'b1;
     unit.owner.units_done++;
     unit.owner.last_activity = core_cycle;
-    if (!unit.discard && unit.ctu_start) begin
+    // A unit of component 3 still acts on its CTU flags
+    if ((!unit.discard || unit.comp == 3) && unit.ctu_start) begin
       unit.owner.last_started_ctu = unit.ctu_seq;
     end
-    if (!unit.discard && unit.ctu_last) begin
+    if ((!unit.discard || unit.comp == 3) && unit.ctu_last) begin
       unit.owner.ctus_ended++;
     end
     if (unit.size == 4 && !unit.edge_update && !unit.discard) begin
@@ -674,6 +697,9 @@ module ipr_tb;
     end
     unit.beats_out++;
     unit.owner.beats_received++;
+    if (unit.ctu_seq > unit.owner.output_ctu) begin
+      unit.owner.output_ctu = unit.ctu_seq;
+    end
     unit.owner.last_activity = core_cycle;
     beat_cycle.push_back(core_cycle);
     if (beat == 0) begin
@@ -1062,7 +1088,9 @@ module ipr_tb;
       fail($sformatf("stream %0d drained CTU %0d before its last unit was sent", stream.sid, address));
     end
     stream.bottom_row(seq, row);
-    for (int k = 0; k < row.size(); k++) begin
+
+    // A CTU without write-backs drains whatever its bank held
+    for (int k = 0; k < row.size() && seq != stream.blank_ctu; k++) begin
       if (words[1 + k] !== row[k]) begin
         fail($sformatf("stream %0d drain of CTU %0d, word %0d (%s): expected %h, got %h", stream.sid, address, k,
                        k < stream.ctu_size / 8 ? "luma" : (k < 3 * stream.ctu_size / 16 ? "Cb" : "Cr"),
@@ -1106,12 +1134,27 @@ module ipr_tb;
   // Stream object of a packet, taking a waiting enable at its first request.
   // An enable acts only when the stream is quiet, so every fill owed to the
   // earlier enable must have been sent before the new CTU 0 is requested.
-  function automatic tb_stream owner_of(logic [63:0] header);
+  // A header held on swo_ across a core reset belongs to the stream that
+  // owned it when it was held, though a later enable may wait meanwhile.
+  function automatic bit opens_enable(logic [63:0] header);
+    return header[63:60] == SWAP_REQUEST && header[15:0] == 16'd0 && header[55] == 1'b0;
+  endfunction
+
+  function automatic tb_stream owner_of(logic [63:0] header, bit earlier);
     int sid;
     int owed;
     sid = int'(header[59:56]);
+    if (earlier && held_owner != null) begin
+      if (held_owner != fabric_streams[sid]) begin
+        fabric_streams[sid] = held_owner;
+        if (pending_streams[sid] == held_owner) begin
+          pending_streams[sid] = null;
+        end
+      end
+      return held_owner;
+    end
     if (pending_streams[sid] != null) begin
-      if (header[63:60] == SWAP_REQUEST && header[15:0] == 16'd0 && header[55] == 1'b0) begin
+      if (opens_enable(header)) begin
         owed = stale_fills(pending_streams[sid]);
         if (owed > 0) begin
           fail($sformatf("stream %0d requested CTU 0 of a new enable while %0d fills of its earlier enable were unsent",
@@ -1185,7 +1228,7 @@ module ipr_tb;
     swi_packet.delete();
     swi_packet.push_back({SWAP_FILL, request.header[59:0]});
     offset = 0;
-    for (int c = 0; c < 3; c++) begin
+    for (int c = 0; c < 3 && request.kind != FILL_HEADER_ONLY; c++) begin
       span = ((c == 0) ? stream.ctu_size : stream.ctu_size / 2) / 8;
       for (int half = 0; half < 2; half++) begin
         source = request.seq - stream.width + half;
@@ -1199,13 +1242,103 @@ module ipr_tb;
       end
       offset += span;
     end
+    if (request.kind == FILL_LONG) begin
+      repeat (fabric_rng.range(1, 3)) begin
+        swi_packet.push_back({fabric_rng.next(), fabric_rng.next()});
+      end
+    end
     swi_index   = 0;
     swi_request = request;
     fills_sent++;
     if (trace) begin
-      $display("%0.3f ns: swi_ fill stream %0d bank %0d CTU %0d%s", $realtime, request.header[59:56],
-               request.header[55], request.header[15:0], stream == fabric_streams[stream.sid] ? "" : ", stale");
+      $display("%0.3f ns: swi_ fill stream %0d bank %0d CTU %0d, kind %0d, %0d words%s", $realtime,
+               request.header[59:56], request.header[55], request.header[15:0], request.kind, swi_packet.size(),
+               stream == fabric_streams[stream.sid] ? "" : ", stale");
     end
+  endfunction
+
+  // An armed stream gets one faulty packet at its next fill in the chosen
+  // CTU row. A header-only packet goes ahead of the answer and a repeat
+  // follows it, so the fabric still answers every request once.
+  function automatic void start_fill(tb_fill_request request);
+    tb_fill_request copy;
+    int             sid;
+    int             row;
+    sid = request.stream.sid;
+    row = (request.seq % request.stream.total_ctus()) / request.stream.width;
+    if (fill_inject[sid] == FILL_PLAIN || request.kind != FILL_PLAIN || (row > 0) != fill_upper[sid]
+        || request.stream != fabric_streams[sid]) begin
+      build_fill(request);
+      return;
+    end
+    copy        = new();
+    copy.header = request.header;
+    copy.stream = request.stream;
+    copy.seq    = request.seq;
+    copy.kind   = fill_inject[sid];
+    fill_seq[sid] = request.seq;
+    case (fill_inject[sid])
+      FILL_HEADER_ONLY: begin
+        fabric_queue.push_front(request);
+        build_fill(copy);
+      end
+      FILL_REPEAT: begin
+        fabric_queue.push_front(copy);
+        build_fill(request);
+      end
+      default: begin
+        build_fill(copy);
+      end
+    endcase
+    fill_inject[sid] = FILL_PLAIN;
+  endfunction
+
+  // Ready stays low ahead of the word to hold, so that the word is seen on
+  // the port before it is taken. A header of another kind is let through.
+  function automatic bit held_gate();
+    if (held_kind == '0 || swo_packet.size() != held_word) begin
+      return 1'b0;
+    end
+    if (held_word > 0) begin
+      return swo_packet[0][63:60] == held_kind;
+    end
+    return !(swo_valid === 1'b1 && !swo_ready && swo_data[63:60] != held_kind);
+  endfunction
+
+  function automatic bit held_target();
+    if (held_kind == '0 || swo_packet.size() != held_word) begin
+      return 1'b0;
+    end
+    if (held_word > 0) begin
+      return swo_packet[0][63:60] == held_kind;
+    end
+    return swo_data[63:60] == held_kind;
+  endfunction
+
+  // The held word comes first after the reset, then the abort word if the
+  // packet was cut
+  function automatic void check_held_word();
+    held_now = (held_state == HELD_WORD);
+    case (held_state)
+      HELD_WORD: begin
+        if (swo_data !== held_data || swo_last !== held_last || swo_abort !== 1'b0) begin
+          fail($sformatf("word held on swo_ across a core reset: expected %h last %b, taken %h last %b abort %b",
+                         held_data, held_last, swo_data, swo_last, swo_abort));
+        end
+        held_state = held_last ? HELD_IDLE : HELD_ABORT;
+        held_checked += held_last;
+      end
+      HELD_ABORT: begin
+        if (swo_data !== 64'd0 || swo_last !== 1'b1 || swo_abort !== 1'b1) begin
+          fail($sformatf("after the held word of a packet cut by a core reset, swo_ carried %h last %b abort %b, expected a zero word with swo_last and swo_abort",
+                         swo_data, swo_last, swo_abort));
+        end
+        held_state = HELD_IDLE;
+        held_checked++;
+      end
+      default: begin
+      end
+    endcase
   endfunction
 
   function automatic void fabric_reset();
@@ -1253,8 +1386,13 @@ module ipr_tb;
       fab_reset_seen = 1'b0;
       if (swo_valid === 1'b1 && swo_ready) begin
         fabric_activity = core_cycle;
+        check_held_word();
+        if (swo_abort === 1'b1 && (swo_data !== 64'd0 || swo_packet.size() == 0)) begin
+          fail($sformatf("abort word %h on swo_ after %0d words of its packet, expected zeros after at least one",
+                         swo_data, swo_packet.size()));
+        end
         if (swo_packet.size() == 0) begin
-          swo_owner = owner_of(swo_data);
+          swo_owner = owner_of(swo_data, held_now);
         end
         swo_packet.push_back(swo_data);
         if (trigger_kind == TRIGGER_DRAIN && swo_packet[0][63:60] == SWAP_DRAIN
@@ -1288,6 +1426,9 @@ module ipr_tb;
         end
         swi_index++;
         if (swi_index == swi_packet.size()) begin
+          if (swi_request.kind != FILL_PLAIN) begin
+            fill_injected[swi_request.stream.sid] = 1'b1;
+          end
           swi_packet.delete();
           swi_request = null;
           swi_index   = 0;
@@ -1298,7 +1439,7 @@ module ipr_tb;
       end
       if (swi_packet.size() == 0 && fabric_queue.size() > 0) begin
         if (fab_cycle >= fabric_queue[0].ready_cycle) begin
-          build_fill(fabric_queue.pop_front());
+          start_fill(fabric_queue.pop_front());
         end
       end
       if (swi_wait > 0 && !(swi_valid && !swi_ready)) begin
@@ -1313,6 +1454,27 @@ module ipr_tb;
         swi_last  <= 1'b0;
       end
 
+      // Word to hold across a core reset
+      if (!held_fired && swo_valid === 1'b1 && !swo_ready && held_target()) begin
+        held_fired     = 1'b1;
+        held_kind      = '0;
+        held_data      = swo_data;
+        held_last      = swo_last;
+        held_state     = HELD_WORD;
+        swo_stall_left = fabric_rng.range(250, 350);
+        held_owner     = null;
+        if (held_word == 0) begin
+          held_owner = fabric_streams[swo_data[59:56]];
+          if (pending_streams[swo_data[59:56]] != null && opens_enable(swo_data)) begin
+            held_owner = pending_streams[swo_data[59:56]];
+          end
+        end
+        if (trace) begin
+          $display("%0.3f ns: swo_ word %h (last %b) held as word %0d of its packet", $realtime, swo_data, swo_last,
+                   held_word);
+        end
+      end
+
       // Back-pressure, with pauses inside drain packets
       if (swo_pause_drain && swo_stall_left == 0 && swo_packet.size() == 5 && swo_packet[0][63:60] == SWAP_DRAIN
           && fabric_rng.chance(50)) begin
@@ -1321,6 +1483,8 @@ module ipr_tb;
       end
       if (swo_stall_left > 0) begin
         swo_stall_left--;
+        swo_ready <= 1'b0;
+      end else if (held_gate()) begin
         swo_ready <= 1'b0;
       end else begin
         case (swo_mode)
@@ -1722,6 +1886,35 @@ module ipr_tb;
     end
     #(fab_period * (0.1 + 0.8 * real'(test_rng.range(0, 99)) / 100.0));
     pulse_reset();
+  endtask
+
+  // Core reset while word WORD of the next packet of KIND waits on swo_ with
+  // swo_ready low. The fabric keeps the word waiting past the restart.
+  task automatic hold_in_packet(logic [3:0] kind, int word);
+    longint start;
+    held_fired = 1'b0;
+    held_word  = word;
+    held_kind  = kind;
+    start      = core_cycle;
+    while (!held_fired && core_cycle - start < 40000 && !stopping) begin
+      @(posedge fab_clk);
+    end
+    if (!held_fired) begin
+      fail($sformatf("no packet of kind %0d reached word %0d on swo_ within 40000 cycles", kind, word));
+      held_kind = '0;
+      return;
+    end
+    #(fab_period * (0.1 + 0.8 * real'(test_rng.range(0, 99)) / 100.0));
+    pulse_reset();
+    start = core_cycle;
+    while (held_state != HELD_IDLE && core_cycle - start < 20000 && !stopping) begin
+      @(posedge fab_clk);
+    end
+    if (held_state != HELD_IDLE) begin
+      fail($sformatf("word %h held on swo_ across a core reset %s within 20000 cycles", held_data,
+                     held_state == HELD_WORD ? "was not taken" : "was not followed by the abort word"));
+      held_state = HELD_IDLE;
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -2149,6 +2342,22 @@ module ipr_tb;
       reset_in_packet(TRIGGER_DRAIN, k, test_rng.range(250, 350));
     end
 
+    // A request, and a drain at its header, middle and last word, waiting on
+    // swo_ when the core is reset
+    if (reset_kind == "core") begin
+      phase = "core resets with a word held on swo_";
+      hold_in_packet(SWAP_REQUEST, 0);
+      wait_cycles(test_rng.range(200, 400));
+      hold_in_packet(SWAP_DRAIN, 0);
+      wait_cycles(test_rng.range(200, 400));
+      hold_in_packet(SWAP_DRAIN, 7);
+      wait_cycles(test_rng.range(200, 400));
+      hold_in_packet(SWAP_DRAIN, 16);
+      if (held_checked != 4) begin
+        fail($sformatf("%0d of 4 held words were checked", held_checked));
+      end
+    end
+
     // Fill requests still unanswered when the core is reset
     if (reset_kind != "fab") begin
       phase        = "reset with fill requests outstanding";
@@ -2188,6 +2397,9 @@ module ipr_tb;
     tb_unit    held [$];
     tb_command command;
     config_cmd_t setting;
+    longint    start_cycle;
+    int        fault_streams [$];
+    int        sid;
     profile = default_profile();
     for (int sid = 0; sid < 4; sid++) begin
       enable_stream(make_stream(sid, 32, 2, 2, OPEN_ENDED, profile));
@@ -2383,6 +2595,95 @@ module ipr_tb;
     expect_errors[2][ERR_PACKET] = 1'b1;
     feeding[2] = 1'b1;
     wait_cycles(1500);
+
+    // A CTU made of one such unit, with both CTU flags, is closed at issue
+    // and drains at once. It is the last CTU of the picture, so no later
+    // window holds its undefined bottom row.
+    phase  = "component 3 as a whole CTU";
+    stream = make_stream(13, 32, 2, 2, 3, profile);
+    for (int k = 0; k < 3; k++) begin
+      stream.generate_ctu();
+    end
+    unit             = new();
+    unit.owner       = stream;
+    unit.sid         = 13;
+    unit.serial      = stream.serial++;
+    unit.ctu_seq     = 3;
+    unit.ctu_address = 3;
+    unit.comp        = 3;
+    unit.size        = 8;
+    unit.discard     = 1'b1;
+    unit.ctu_start   = 1'b1;
+    unit.ctu_end     = 1'b1;
+    unit.ctu_last    = 1'b1;
+    for (int k = 0; k < 8; k++) begin
+      unit.residual.push_back({test_rng.next(), test_rng.next(), test_rng.next(), test_rng.next()});
+    end
+    unit.last_beat = 7;
+    stream.pending.push_back(unit);
+    stream.next_ctu  = 4;
+    stream.ctu_limit = 4;
+    stream.blank_ctu = 3;
+    enable_stream(stream);
+    expect_errors[13][ERR_PACKET] = 1'b1;
+    start_cycle = core_cycle;
+    while (stream.drain_count < 4 && core_cycle - start_cycle < 40000 && !stopping) begin
+      wait_cycles(1);
+    end
+    if (stream.drain_count < 4) begin
+      fail($sformatf("stream 13 drained %0d of 4 CTUs, the last of them a single unit of component 3",
+                     stream.drain_count));
+    end
+
+    // A fill with surplus words and a repeated fill each set the
+    // unexpected-fill error, and the window they name must still come into
+    // use. Under +case=header_only a fill of the header alone also goes
+    // ahead of the answer to a request below CTU row 0, whose above row is
+    // used. That case stays out of the standard run, because the block
+    // leaves the bank filling and the stream stalls.
+    phase = "fills of the wrong length or bank";
+    fault_streams.delete();
+    if (case_name == "header_only") begin
+      fault_streams.push_back(0);
+      fill_inject[0] = FILL_HEADER_ONLY;
+      fill_upper[0]  = 1'b1;
+    end
+    fault_streams.push_back(1);
+    fill_inject[1] = FILL_LONG;
+    fill_upper[1]  = 1'b1;
+    fault_streams.push_back(2);
+    fill_inject[2] = FILL_REPEAT;
+    fill_upper[2]  = 1'b1;
+    foreach (fault_streams[i]) begin
+      sid         = fault_streams[i];
+      start_cycle = core_cycle;
+      while (!fill_injected[sid] && core_cycle - start_cycle < 40000 && !stopping) begin
+        wait_cycles(1);
+      end
+      if (!fill_injected[sid]) begin
+        fail($sformatf("the faulty fill of stream %0d was not sent within 40000 cycles", sid));
+      end
+      expect_errors[sid][ERR_FILL] = 1'b1;
+    end
+    foreach (fault_streams[i]) begin
+      sid         = fault_streams[i];
+      start_cycle = core_cycle;
+      while (streams[sid].output_ctu < fill_seq[sid] && core_cycle - start_cycle < 10000 && !stopping) begin
+        wait_cycles(1);
+      end
+      if (streams[sid].output_ctu < fill_seq[sid]) begin
+        fail($sformatf("stream %0d gave no output beat of CTU %0d within 10000 cycles of its faulty fill, so its window bank %0d was left waiting",
+                       sid, fill_seq[sid] % streams[sid].total_ctus(), fill_seq[sid] % 2));
+      end
+    end
+    feed_enable = 1'b0;
+    wait_done("streams after faulty fills", 40000);
+    foreach (fault_streams[i]) begin
+      cmd_queue.push_back(status_request(fault_streams[i], 1'b1, fault_streams[i], 1'b1));
+    end
+    wait_done("status after faulty fills", 40000);
+    feed_enable = 1'b1;
+    wait_cycles(3000);
     finish_run();
   endtask
 
@@ -2392,6 +2693,7 @@ module ipr_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("reset=%s", reset_kind));
+    void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_errors=%d", max_errors));
     void'($value$plusargs("max_cycles=%d", max_cycles));
@@ -2405,6 +2707,10 @@ module ipr_tb;
       config_streams[sid] = null;
       pending_streams[sid] = null;
       feeding[sid]        = 1'b0;
+      fill_inject[sid]    = FILL_PLAIN;
+      fill_upper[sid]     = 1'b0;
+      fill_injected[sid]  = 1'b0;
+      fill_seq[sid]       = -1;
       config_known[sid]   = 1'b0;
       config_enabled[sid] = 1'b0;
       config_ctu64[sid]   = 1'b0;

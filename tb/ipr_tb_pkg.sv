@@ -277,6 +277,8 @@ package ipr_tb_pkg;
     int          ctus_ended;
     int          units_done;
     int          last_started_ctu;
+    int          output_ctu;
+    int          blank_ctu;
     longint      last_activity;
     bit          enabled;
     bit   [4:0]  errors;
@@ -328,6 +330,8 @@ package ipr_tb_pkg;
       ctus_ended        = 0;
       units_done        = 0;
       last_started_ctu  = -1;
+      output_ctu        = -1;
+      blank_ctu         = -1;
       last_activity     = 0;
       enabled           = 1'b0;
       errors            = '0;
@@ -886,11 +890,18 @@ package ipr_tb_pkg;
     endfunction
   endclass
 
+  // Fill kinds other than a plain answer
+  localparam int FILL_PLAIN       = 0;
+  localparam int FILL_HEADER_ONLY = 1;
+  localparam int FILL_LONG        = 2;
+  localparam int FILL_REPEAT      = 3;
+
   class tb_fill_request;
     logic [63:0] header;
     tb_stream    stream;
     int          seq;
     longint      ready_cycle;
+    int          kind = FILL_PLAIN;
   endclass
 
   class tb_status;
