@@ -99,11 +99,20 @@ repair_design
 repair_timing -setup -repair_tns 100 -max_passes 10
 repair_timing -hold -hold_margin 8 -max_buffer_percent 5
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/route_global_congestion_repair.rpt
+tee -variable route_log "global_route -end_incremental -verbose \
+  -congestion_report_file $reports/route_global_congestion_repair.rpt"
 check_placement -verbose
 
-tee -variable route_log "global_route -start_incremental"
-set overflow_lines [regexp -all -inline {Total[^\n]*} $route_log]
+# The repair buffers may not bring overflow back.
+set totals [regexp -all -inline {\nTotal\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $route_log]
+if {![llength $totals]} {
+  error "global route after repair: no congestion summary in the router's report"
+}
+lassign [lrange $totals end-2 end] horizontal vertical overflow
+puts "global route overflow after repair: $overflow"
+if {$overflow > 0} {
+  error "global route after repair: overflow $overflow (horizontal $horizontal, vertical $vertical)"
+}
 
 write_db $build/8_route_global.odb
 set_case_analysis 0 [get_ports scan_en]
