@@ -669,6 +669,38 @@ enable and no reset, so no reset waits on a closed gate. The test enable of ever
 Signals that cross between the clocks pass through ``ipr_sync`` (two flops) or the
 asynchronous FIFOs. The reset pins pass through ``ipr_reset_sync``.
 
+8.1 Clock trees
+---------------
+
+Synthesis gives each enable one clock gate, and a gate can serve up to 570 flops spread
+over 60 um or more. The tree builder balanced such branches against the ungated registers
+only to within about 137 ps (run T1). The trees are therefore built in two levels. After
+placement the sinks of every gate are clustered by place into leaves of about 20 flops,
+and each leaf gets its own driver beside its loads: the gate itself, resized to ``ICGx4``, for the first leaf and
+an ``ICGx4`` clone with the same enable for the others. The ungated registers of each
+clock get ``BUFx4`` leaf drivers in the same way, and each SRAM clock pin, which loads as
+much as fifty flops, gets a ``BUFx12`` 2 um from its pin. The tree builder then builds a
+``BUFx12`` tree from each clock port over the leaf drivers alone. Clock wires use M4 to M7,
+and the tree is sized with the resistance of M5, since the platform's estimate for clock
+wires is higher than that of any routing layer.
+
+The tree roots are given in the following table (run F1). Each clock gate of synthesis
+stays the first leaf of its own registers, and its clones share its enable.
+
+=============  ===============  ==========  ===============  ==========
+Clock          Leaf drivers     Levels      Dummy loads      Buffer
+=============  ===============  ==========  ===============  ==========
+``core_clk``   649              5           45               ``BUFx12``
+``fab_clk``    49               2           3                ``BUFx12``
+=============  ===============  ==========  ===============  ==========
+
+With global-route parasitics at SS the ``core_clk`` sinks are reached 227 to 328 ps after
+the port and the ``fab_clk`` sinks 117 to 173 ps after it (run F1). The drivers of a leaf
+differ in their own delay with the size of their leaf, and the tree balances only their
+inputs, so this spread is wider than the 69 ps of the first trial on the older placement.
+Hold repair after the tree added 7,244 buffers, of which 5,285 drive a scan input, because
+a chain link from one flop's output to the next flop's scan input has no logic.
+
 9. Scan
 =======
 
@@ -1085,6 +1117,47 @@ the reset pin drives only these gates and one buffer that carries its other load
 840 ps bound on the reset input less the 750 ps output budget leaves 90 ps from
 ``fab_rst_n`` to ``swo_valid`` and ``swi_ready``, so ``fab_rst_n`` sits between those two
 pins.
+
+14.3 RTL freeze
+---------------
+
+The RTL is frozen at commit 1dc3bff. Every later change to ``rtl/`` needs a reason from a
+report, a review or a failing test, named in its commit. The figures of the frozen RTL are
+given in the following table. They come from the placement of run F2, which placed the
+frozen RTL in the outline of section 14.2.
+
+=========================================  ============================
+Figure                                     Run F2
+=========================================  ============================
+Standard cells, placed with taps           75,154
+SRAMs                                      6
+Standard-cell area, placed                 10,647.5 um2
+Utilization in the 224.64 x 140.40 um core 47.1%
+SLVT share of the cells                    7.5%
+Setup slack at SS, placement estimate      -29.9 ps
+=========================================  ============================
+
+The outline that 46% gives for this area, by the steps of section 14.2, is given in the
+following table. It is the outline that the locked limits take at the freeze, and the flow
+settings use it from this commit on.
+
+=========================================  ============================
+Step                                       Value
+=========================================  ============================
+Standard cells with taps, placed           10,647.5 um2
+SRAMs                                      4,213.4 um2
+Core area at 46%                           32,306 um2
+Core height on the 2.16 um step            142.56 um (528 rows)
+Core width, 1.6 x height, on the step      228.96 um
+Core                                       228.96 x 142.56 um (32,641 um2)
+Utilization                                45.5%
+Die, with a 2.16 um margin                 233.28 x 146.88 um
+=========================================  ============================
+
+No lower utilization is chosen for the selection network's wiring. In run F1, at 47.2%,
+global routing ended with no overflow, with 42% of the M2 capacity used, 33% of M3, 27% of
+M4 and 5% of M5, and the detailed route's remaining marks lie at clock via stacks, not in
+crowded regions.
 
 15. Protocol models
 ===================

@@ -161,7 +161,7 @@ ir-floorplan: place
 	  $(FLOW_BUILD)/6_detail.odb flow/ir_floorplan.tcl $(FLOW_SETTINGS) $(FLOW_SDC),\
 	  $(OPENROAD) flow/ir_floorplan.tcl)
 
-layout-png: place
+layout-png: route-detail
 	$(OPENROAD) flow/layout_png.tcl
 
 flow-clean:

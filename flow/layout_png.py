@@ -1,5 +1,5 @@
 # ============================================================================
-# layout_png.py : small picture of the placed layout
+# layout_png.py : small picture of the routed layout
 # ============================================================================
 
 import pya
@@ -12,7 +12,7 @@ options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs.split()
 options.lefdef_config.macro_resolution_mode = 1
 options.lefdef_config.produce_special_routing = False
-options.lefdef_config.produce_routing = False
+options.lefdef_config.produce_routing = True
 
 view = pya.LayoutView()
 view.load_layout(layout, options, True)
@@ -44,6 +44,13 @@ def show(name, levels, fill, frame, marked=False, width=1):
 
 show("OUTLINE", "#0..1", 0x000000, 0x808080)
 show("OUTLINE", "#1..2", 0x8c8c8c, 0x8c8c8c)
+
+# Signal and clock wires of the top cell, lowest layer first
+wires = [("M2", 0x1f3f7f), ("M3", 0x1f6f4f), ("M4", 0x7f5f1f),
+         ("M5", 0x7f2f6f), ("M6", 0x2f8fbf), ("M7", 0xdfdfdf)]
+for name, colour in wires:
+    if name in numbers:
+        show(name, "#0..1", colour, colour)
 show("M4.OBS",  "#1..2", 0x6fae3f, 0x9ad26a)
 show("M4.PIN",  "#0..1", 0xff3030, 0xff3030, True, 3)
 show("M5.PIN",  "#0..1", 0xffd000, 0xffd000, True, 3)
