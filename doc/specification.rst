@@ -1132,7 +1132,7 @@ Figure                                     Run F2
 Standard cells, placed with taps           75,154
 SRAMs                                      6
 Standard-cell area, placed                 10,647.5 um2
-Utilization in the 224.64 x 140.40 um core 47.1%
+Utilization of the 224.64 x 140.40 core     47.1%
 SLVT share of the cells                    7.5%
 Setup slack at SS, placement estimate      -29.9 ps
 =========================================  ============================

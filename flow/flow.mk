@@ -49,7 +49,7 @@ endef
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan pdn scan place-global place scan-stitch scan-shift cts route-global route-detail gds report-final flow-final flow-ci check-floorplan ir-floorplan layout-png flow-clean
+.PHONY: synth floorplan pdn scan place-global place scan-stitch scan-shift cts route-global route-detail fill gds report-final flow-final flow-ci check-floorplan ir-floorplan layout-png flow-clean
 
 synth:
 	$(call flow_stage,synth,$(FLOW_BUILD)/1_synth.v,\
@@ -101,9 +101,14 @@ route-global: cts
 	  $(OPENROAD) flow/route_global.tcl)
 
 route-detail: route-global
-	$(call flow_stage,route_detail,$(FLOW_BUILD)/final/ipr.final.odb,\
+	$(call flow_stage,route_detail,$(FLOW_BUILD)/9_route.odb,\
 	  $(FLOW_BUILD)/8_route_global.odb flow/route_detail.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(FLOW_SCAN_SDC),\
 	  $(OPENROAD) flow/route_detail.tcl)
+
+fill: route-detail
+	$(call flow_stage,fill,$(FLOW_BUILD)/final/ipr.final.odb,\
+	  $(FLOW_BUILD)/9_route.odb flow/fill.tcl $(FLOW_SETTINGS),\
+	  $(OPENROAD) flow/fill.tcl)
 
 # The GDS is streamed beside the DEF, since the technology file names its
 # LEF files relative to the DEF's folder. The SRAM abstract has no layout.
@@ -113,12 +118,12 @@ GDS_LEFS     = $(shell FLOW_HOME=$(FLOW_HOME) tclsh flow/views.tcl lef)
 GDS_CELLS    = $(shell FLOW_HOME=$(FLOW_HOME) tclsh flow/views.tcl gds)
 PYTHON_EXE  ?= python3
 
-gds: route-detail
+gds: fill
 	$(call flow_stage,gds,$(FINAL_DIR)/ipr.gds,\
 	  $(FINAL_DIR)/ipr.def flow/views.tcl,\
 	  flow/stream_gds.sh $(FINAL_DIR) $(KLAYOUT_LYT) "$(GDS_LEFS)" "$(GDS_CELLS)")
 
-report-final: route-detail
+report-final: fill
 	$(call flow_stage,report_final,$(FLOW_BUILD)/reports/final_summary.txt,\
 	  $(FINAL_DIR)/ipr.final.odb flow/report_final.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(FLOW_SCAN_SDC),\
 	  $(OPENROAD) flow/report_final.tcl)
@@ -161,7 +166,7 @@ ir-floorplan: place
 	  $(FLOW_BUILD)/6_detail.odb flow/ir_floorplan.tcl $(FLOW_SETTINGS) $(FLOW_SDC),\
 	  $(OPENROAD) flow/ir_floorplan.tcl)
 
-layout-png: route-detail
+layout-png: fill
 	$(OPENROAD) flow/layout_png.tcl
 
 flow-clean:

@@ -1,13 +1,12 @@
 # ============================================================================
-# route_detail.tcl : detailed routing, fill and the final database
+# route_detail.tcl : detailed routing of the repaired database
 # ============================================================================
 
 source flow/platform.tcl
 source flow/settings.tcl
 set build   $::env(FLOW_BUILD)
 set reports $build/reports
-set final   $build/final
-file mkdir $reports $final
+file mkdir $reports
 set_thread_count $threads
 
 # ----------------------------------------------------------------------------
@@ -51,31 +50,9 @@ detailed_route -output_drc $reports/route_drc.rpt \
   -or_seed 1 -droute_end_iter 10 -drc_report_iter_step 5 -verbose 1
 puts "detailed route in [expr {[clock seconds] - $start}] s"
 
-set markers [llength [[ord::get_db_block] getMarkerCategories]]
+# The routed database is written first, so that no later failure costs the
+# route. Fill and the final views are a stage of their own.
+write_db $build/9_route.odb
 if {![design_is_routed]} {
   error "detailed route: the design has unrouted nets"
 }
-
-# ----------------------------------------------------------------------------
-# Fill
-# ----------------------------------------------------------------------------
-
-# Decap and filler of the first flavour close every row, as the DRC deck needs.
-set fill_cells {}
-foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-  lappend fill_cells ${name}_ASAP7_75t_$primary
-}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-# ----------------------------------------------------------------------------
-# Final views
-# ----------------------------------------------------------------------------
-
-# The database and DEF are written before extraction, which drops the
-# router's patches.
-write_db $build/9_route.odb
-write_db $final/ipr.final.odb
-write_def $final/ipr.def
-write_verilog $final/ipr.final.v

@@ -1,0 +1,44 @@
+# ============================================================================
+# fill.tcl : decap and filler cells, final database and views
+# ============================================================================
+
+source flow/platform.tcl
+source flow/settings.tcl
+set build $::env(FLOW_BUILD)
+set final $build/final
+file mkdir $final
+set_thread_count $threads
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+read_lef $sram_lef
+read_db $build/9_route.odb
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+
+# Every flavour gets its own decap and filler cells, because the placer
+# fills a gap only with cells of the implant beside it (DPL-0050).
+set fill_cells {}
+foreach flavour $vt_flavours {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${name}_ASAP7_75t_$flavour
+  }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Final views
+# ----------------------------------------------------------------------------
+
+# The database and DEF are written before any extraction, which drops the
+# router's patches.
+write_db $build/9_fill.odb
+write_db $final/ipr.final.odb
+write_def $final/ipr.def
+write_verilog $final/ipr.final.v
