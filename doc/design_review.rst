@@ -114,7 +114,7 @@ covers a finding exists and passes now, or comes with the layout pass.
        word of a transfer and with the pin released within 11 ps of an edge. Layout pass:
        sign-off gate-level runs from random starts. Four-state simulation of the netlist
        (``make xprop``)
-     - Bench now, gate-level runs with the layout pass, four-state run not passing yet
+     - Bench and four-state run now, gate-level runs with the layout pass
    * - DR-9
      - Medium
      - Three unit commands for a disabled stream filled its queue and blocked the command
@@ -247,7 +247,7 @@ the plan, and each is given in the following table with its fix and cover.
      - Murphi window model with a core reset and a disable while requests are outstanding.
        ``test=reset`` with ``reset=core``: fills delayed by 300 to 400 cycles, and a
        request held on ``swo_`` across the reset. ``test=packets``: a disable with fills
-       outstanding, then a new enable
+       outstanding and a fill of the header alone ahead of them, then a new enable
      - Now
    * - R2-6
      - Medium

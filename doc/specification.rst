@@ -439,7 +439,9 @@ Request written                      Empty to requested   The bank is next in or
 Fill header accepted                 Requested to         Stream enabled, and the header's
                                      filling              bank and CTU size match a requested
                                                           bank
-Last fill word written               Filling to filled
+Last fill word written               Filling to filled    The packet has the right length
+Fill of the wrong length ends        Filling to           The packet is dropped (section 6.5)
+                                     requested
 CTU start unit issued                Filled to active     The stream's other bank, which
                                                           becomes its current bank
 CTU end unit written back            Active to draining   The drain is queued
@@ -513,12 +515,19 @@ own edges:
 It then clears its FIFO pointers for 4 cycles and confirms. The core side clears its own
 pointers for 8 cycles after the confirmation and withdraws its request, and both sides
 run again. ``swi_ready`` comes only from ``fab_clk`` flops and the raw fabric reset, so a
-word is never taken on one side of the port and missed on the other. The FIFO pointers
-have no reset of their own. Only the link clears them, while neither side pushes or pops.
+word is never taken on one side of the port and missed on the other. The link clears
+the FIFO pointers while neither side pushes or pops. The Gray pointers cross to the other
+side and have no reset of their own, so a reset of one side never moves a pointer that
+the other side reads. Each binary write pointer is also cleared by the reset of its own
+domain, because the mapped logic of its lowest bit keeps an unknown through the link
+clear in four-state simulation. No word is pushed between that reset and the link clear,
+so the reset cannot be seen at the other side or at a port.
 
-A drain done crosses to the core side as a two-bit Gray count. Drain packets complete in
-the order in which they were written, so the core side keeps the stream and bank of up to
-two drains in flight and names each as its count arrives.
+A drain done crosses to the core side as a two-bit Gray count, which only the link
+clears. Its binary copy on the fabric side is also cleared by the fabric reset, for the
+same reason as the write pointers. Drain packets complete in the order in which they were
+written, so the core side keeps the stream and bank of up to two drains in flight and
+names each as its count arrives.
 
 6.5 Stale fills
 ---------------
@@ -526,22 +535,27 @@ two drains in flight and names each as its count arrives.
 The fabric side keeps, for each stream, a count of fill requests that the fabric has
 accepted on ``swo_`` and not yet answered on ``swi_`` (3 bits). A request word still
 waiting on ``swo_`` when the core side is lost is counted too, because it must still be
-taken. The counts are in ``fab_clk`` flops that only a fabric reset clears. A fill header
-answers the oldest request of its stream.
+taken. The counts are in ``fab_clk`` flops that only a fabric reset clears. A fill packet
+of the right length answers the oldest request of its stream when its last word is
+taken. A packet of the wrong length answers nothing, because the core side drops it and
+the request is still owed.
 
 At a core reset the fabric side sets the stale count of every stream to its unanswered
 count. At a disable the core side writes a flush marker for the stream into the outgoing
 FIFO, and the fabric side sets that stream's stale count when it takes the marker. Every
-fill packet of a stream with a stale count is dropped whole, up to ``swi_last``, and the
-count falls by one. When a disabled stream's stale count has reached zero, the fabric side
+fill packet of a stream with a stale count is dropped whole, up to ``swi_last``. The stale
+count falls by one with the unanswered count whenever a fill answers a request of the
+stream. When a disabled stream's stale count has reached zero, the fabric side
 returns a done marker through the incoming FIFO. The stale counts also cross to the core
 side through synchronizers, and an enable of the stream waits until its done marker has
 returned and its stale count is zero.
 
 A fill header that the window does not accept (section 6.2) makes the core side drop the
 packet up to ``swi_last``, and sets the stream's unexpected-fill error bit if the stream
-is enabled. A fill packet of the wrong length sets the same bit. Its surplus words are
-dropped, and a short packet still completes the fill.
+is enabled. A fill packet of the wrong length is dropped as well and sets the same bit,
+whether it is short, the header alone or long. The words that it wrote before its end are
+overwritten by the next fill, and its bank goes back to requested. The bank is completed
+only by the fill of the right length that answers its request.
 
 7. Resets
 =========
@@ -1101,8 +1115,8 @@ window      Fill request, fill, drain, abort,     FIFOs of one packet, a fabric 
             CTU start, disable marker, each       two requests, a reset as a single step
             reset, enable and disable with an     (the cycles of the reset link of section
             in-order fabric. Every window holds   6.4 are tested in the bench), pictures
-            the rows of CTUs (r-1, c) and         wider than two CTUs
-            (r-1, c+1) at its CTU start, every
+            the rows of CTUs (r-1, c) and         wider than two CTUs, fills of the wrong
+            (r-1, c+1) at its CTU start, every    length (tested in the bench)
             drain carries its CTU's row, no
             unexpected message, no deadlock.
             Pictures 1 x 2 and 2 x 2 CTUs
@@ -1115,7 +1129,7 @@ pipeline    Both ports, two-entry queues, the     Only 4x4 intra units of one co
             in residual order, no deadlock
 ==========  ====================================  ==========================================
 
-Both find no error, the window model in about 163 s with 13.9 million states and the
+Both find no error, the window model in about 117 s with 10.9 million states and the
 pipeline model in 6 s with 0.9 million. Each fails on a broken variant (a request sent
 before the needed drain, no stale-fill count at a core reset, fetch ahead of the
 scoreboard, fetch over write-back, queued commands dropped at a disable).

@@ -702,17 +702,17 @@ begin
 end;
 
 -- The fabric hands each fill word straight to the fabric side of the block,
--- which drops the fills of stale requests whole
-procedure take_fill_word(w : word_r);
+-- which drops the fills of stale requests whole. A fill answers its request
+-- at the last word, which carries the stream here.
+procedure take_fill_word(var w : word_r);
+var s : stream_t;
 begin
   switch w.kind
   case FILL_HEAD:
     assert !fill_open "fill header inside a fill packet";
     assert fab[w.sid].outstanding > 0 "fill without a request";
-    fab[w.sid].outstanding := fab[w.sid].outstanding - 1;
     fill_open := true;
     if fab[w.sid].skip > 0 then
-      fab[w.sid].skip := fab[w.sid].skip - 1;
       fill_drop := true;
     else
       fill_drop := false;
@@ -720,7 +720,14 @@ begin
     endif;
   case FILL_LAST:
     assert fill_open "fill last word without a header";
+    s := w.sid;
+    assert fab[s].outstanding > 0 "fill end without a request";
+    fab[s].outstanding := fab[s].outstanding - 1;
+    if fab[s].skip > 0 then
+      fab[s].skip := fab[s].skip - 1;
+    endif;
     if !fill_drop then
+      undefine w.sid;
       in_push(w);
     endif;
     fill_open := false;
@@ -767,6 +774,7 @@ var w : word_r;
 begin
   undefine w;
   w.kind := FILL_LAST;
+  w.sid := queue[0].sid;
   take_fill_word(w);
   answering := false;
   queue_pop();

@@ -7,6 +7,7 @@ module ipr_async_fifo #(
 ) (
   // Write side
   input  logic             write_clk,
+  input  logic             write_rst_n,
   input  logic             write_clear,
   input  logic             write_enable,
   input  logic [WIDTH-1:0] write_data,
@@ -48,17 +49,26 @@ module ipr_async_fifo #(
   // --------------------------------------------------------------------------
   // Write side
   // --------------------------------------------------------------------------
-  // Pointers have no reset of their own. The link between the two sides
-  // clears both only while neither side is pushing or popping.
+  // The link between the two sides clears both pointers only while neither
+  // side is pushing or popping. The binary pointer also takes the write side
+  // reset, because the mapped logic of its bit 0 keeps an unknown through the
+  // link clear in four-state simulation. The Gray pointer crosses and has no
+  // reset, to avoid a jump that the read side could take as a push.
   assign write_pointer_next = write_pointer + 4'd1;
 
   always_ff @(posedge write_clk) begin
-    if (write_clear) begin
+    if (!write_rst_n || write_clear) begin
       write_pointer <= 4'd0;
-      write_gray    <= 4'd0;
     end else if (write_enable) begin
       write_pointer <= write_pointer_next;
-      write_gray    <= to_gray(write_pointer_next);
+    end
+  end
+
+  always_ff @(posedge write_clk) begin
+    if (write_clear) begin
+      write_gray <= 4'd0;
+    end else if (write_enable) begin
+      write_gray <= to_gray(write_pointer_next);
     end
   end
 

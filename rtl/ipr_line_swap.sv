@@ -108,6 +108,7 @@ module ipr_line_swap (
     .WIDTH (66)
   ) out_fifo (
     .write_clk    (core_clk),
+    .write_rst_n  (core_rst_n),
     .write_clear  (out_write_clear),
     .write_enable (out_push),
     .write_data   (out_write_data),
@@ -123,6 +124,7 @@ module ipr_line_swap (
     .WIDTH (66)
   ) in_fifo (
     .write_clk    (fab_clk),
+    .write_rst_n  (fab_rst_n),
     .write_clear  (in_write_clear),
     .write_enable (in_push),
     .write_data   (in_write_data),

@@ -452,7 +452,7 @@ module ipr_swap_core
     if (take_word && !overrun) begin
       fill_word_q <= fill_word_of(word_count[4:0], packet_large);
       fill_data_q <= in_head[63:0];
-      fill_last_q <= head_last;
+      fill_last_q <= head_last & (word_count == (packet_large ? 6'd31 : 6'd15));
     end
   end
 
@@ -478,16 +478,13 @@ module ipr_swap_core
   assign fill_word  = fill_word_q;
   assign fill_data  = fill_data_q;
 
-  // Completion, normally at the write of the last word
-  logic last_dropped;
-
-  assign last_dropped = take_word & overrun & head_last;
-
-  assign filled_valid = (fill_accept & fill_last_q & ~fill_stale_q) | last_dropped | check_last;
+  // Completion at the write of the last word
+  assign filled_valid = fill_accept & fill_last_q & ~fill_stale_q;
   assign filled_sid   = packet_sid;
   assign filled_bank  = packet_bank;
 
-  // Wrong packet length
+  // Wrong packet length. The packet does not complete, and its bank waits
+  // for the next fill.
   assign length_error_valid = check_last
                             | (take_word & overrun)
                             | (take_word & head_last & (word_count != (packet_large ? 6'd31 : 6'd15)));

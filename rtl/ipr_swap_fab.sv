@@ -212,16 +212,24 @@ module ipr_swap_fab
   assign swo_last  = out_last_q;
   assign swo_abort = out_abort_q;
 
-  // Drain completions counted for the core side, cleared with the pointers
+  // Drain completions counted for the core side, cleared with the pointers.
+  // The binary count also takes the reset, for four-state simulation, and
+  // the Gray count that crosses waits for the link.
   logic [1:0] drained_count;
 
   always_ff @(posedge clk) begin
-    if (out_clear) begin
+    if (!rst_n || out_clear) begin
       drained_count <= 2'd0;
-      drained_gray  <= 2'd0;
     end else if (drain_done) begin
       drained_count <= drained_count + 2'd1;
-      drained_gray  <= to_gray(drained_count + 2'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_clear) begin
+      drained_gray <= 2'd0;
+    end else if (drain_done) begin
+      drained_gray <= to_gray(drained_count + 2'd1);
     end
   end
 
@@ -238,7 +246,7 @@ module ipr_swap_fab
 
   logic        word_first;
   logic [3:0]  word_sid;
-  logic        answer;
+  logic        fill_head;
   logic        skip_now;
   logic        keep;
   logic        marker_push;
@@ -259,8 +267,8 @@ module ipr_swap_fab
 
   assign word_first = ~in_open;
   assign word_sid   = word_data[59:56];
-  assign answer     = word_valid & word_first & (word_data[63:60] == SWAP_FILL);
-  assign skip_now   = answer & (skip[word_sid] != 3'd0);
+  assign fill_head  = word_valid & word_first & (word_data[63:60] == SWAP_FILL);
+  assign skip_now   = fill_head & (skip[word_sid] != 3'd0);
 
   always_comb begin
     if (word_first) begin
@@ -325,8 +333,43 @@ module ipr_swap_fab
   // A fill answers the oldest request of its stream. After a disable (marker)
   // or a core reset every request still unanswered is stale, and its fill
   // is dropped here, before it can reach a window that was requested again.
+  // A fill counts as the answer at its last word, and only at the right
+  // length, because the core side drops one of the wrong length and the
+  // fabric still owes the answer.
   logic [15:0][2:0] outstanding;
   logic [3:0] flush_sid_in;
+  logic       fill_open;
+  logic [3:0] fill_sid;
+  logic       fill_large;
+  logic [5:0] fill_words;
+  logic       answer;
+
+  always_ff @(posedge clk) begin
+    if (word_valid && word_first) begin
+      fill_sid   <= word_sid;
+      fill_large <= word_data[54];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_open  <= 1'b0;
+      fill_words <= 6'd0;
+    end else if (word_valid) begin
+      if (word_first) begin
+        fill_open  <= fill_head;
+        fill_words <= 6'd0;
+      end else if (fill_words != 6'd63) begin
+        fill_words <= fill_words + 6'd1;
+      end
+    end
+  end
+
+  assign answer = word_valid
+                & ~word_first
+                & word_last
+                & fill_open
+                & (fill_words == (fill_large ? 6'd31 : 6'd15));
 
   assign flush_sid_in = out_head[59:56];
 
@@ -342,8 +385,8 @@ module ipr_swap_fab
     assign skip_here = skip[s];
 
     assign increment = ((out_accept & out_request_q & ~out_orphan_q) | precount) & (out_sid_q == 4'(s));
-    assign decrement = answer & (word_sid == 4'(s)) & (outstanding[s] != 3'd0);
-    assign skipped   = skip_now & (word_sid == 4'(s));
+    assign decrement = answer & (fill_sid == 4'(s)) & (outstanding[s] != 3'd0);
+    assign skipped   = answer & (fill_sid == 4'(s)) & (skip_here != 3'd0);
     assign marked    = take_marker & (flush_sid_in == 4'(s));
 
     assign outstanding_next = outstanding[s] + 3'(increment) - 3'(decrement);

@@ -24,6 +24,8 @@ M2     RTL             3401ab4     n/a       n/a        n/a       n/a       n/a 
 M3     RTL             1431d41     n/a       n/a        n/a       n/a       n/a      n/a     n/a         mutants_2.rst
 C1     own checks      0fa8577     n/a       n/a        n/a       n/a       n/a      n/a     n/a         own_checks.rst
 T1     global route    f4a5c57     -99.2     -18.8      -17.1     0         not run  n/a     n/a         cts_trial_1.rst
+X1     synthesis       721ef39+    n/a       n/a        n/a       n/a       n/a      73751   9,282       rtl_fixes_1.rst
+M4     RTL             721ef39+    n/a       n/a        n/a       n/a       n/a      n/a     n/a         rtl_fixes_1.rst
 =====  ==============  ==========  ========  =========  ========  ========  =======  ======  ==========  ==========================
 
 A commit with a plus sign means the working tree after that commit, with changes that a

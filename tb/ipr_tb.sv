@@ -115,7 +115,6 @@ module ipr_tb;
 
   string        test_name       = "workload";
   string        reset_kind      = "core";
-  string        case_name       = "";
   int unsigned  seed            = 1;
   real          core_period     = 0.84175;
   real          fab_period      = 1.6667;
@@ -1233,7 +1232,8 @@ module ipr_tb;
       for (int half = 0; half < 2; half++) begin
         source = request.seq - stream.width + half;
         for (int k = 0; k < span; k++) begin
-          if (row > 0 && col + half < stream.width && stream.drained.exists(source)) begin
+          if (request.kind != FILL_LONG && row > 0 && col + half < stream.width
+              && stream.drained.exists(source)) begin
             swi_packet.push_back(stream.drained[source].words[offset + k]);
           end else begin
             swi_packet.push_back({fabric_rng.next(), fabric_rng.next()});
@@ -1258,8 +1258,9 @@ module ipr_tb;
   endfunction
 
   // An armed stream gets one faulty packet at its next fill in the chosen
-  // CTU row. A header-only packet goes ahead of the answer and a repeat
-  // follows it, so the fabric still answers every request once.
+  // CTU row. A packet of the wrong length is dropped, so it goes ahead of
+  // the answer, and a repeat follows it. The fabric still answers every
+  // request once.
   function automatic void start_fill(tb_fill_request request);
     tb_fill_request copy;
     int             sid;
@@ -1278,15 +1279,12 @@ module ipr_tb;
     copy.kind   = fill_inject[sid];
     fill_seq[sid] = request.seq;
     case (fill_inject[sid])
-      FILL_HEADER_ONLY: begin
-        fabric_queue.push_front(request);
-        build_fill(copy);
-      end
       FILL_REPEAT: begin
         fabric_queue.push_front(copy);
         build_fill(request);
       end
       default: begin
+        fabric_queue.push_front(request);
         build_fill(copy);
       end
     endcase
@@ -2516,11 +2514,14 @@ module ipr_tb;
     wait_done("status after disable", 40000);
 
     // Disabled while its first fill requests are unanswered: the old fills
-    // must not reach the next enable of the stream
-    phase        = "disable with fills outstanding";
-    latency_low  = 300;
-    latency_high = 400;
-    stream       = make_stream(3, 32, 2, 2, 3, profile);
+    // must not reach the next enable of the stream. A fill of the header
+    // alone goes ahead of them, and it must not count as an answer.
+    phase          = "disable with fills outstanding";
+    latency_low    = 300;
+    latency_high   = 400;
+    stream         = make_stream(3, 32, 2, 2, 3, profile);
+    fill_inject[3] = FILL_HEADER_ONLY;
+    fill_upper[3]  = 1'b0;
     enable_stream(stream);
     feeding[3]   = 1'b0;
     while (stream.request_next < 2 && !stopping) begin
@@ -2635,19 +2636,16 @@ module ipr_tb;
                      stream.drain_count));
     end
 
-    // A fill with surplus words and a repeated fill each set the
-    // unexpected-fill error, and the window they name must still come into
-    // use. Under +case=header_only a fill of the header alone also goes
-    // ahead of the answer to a request below CTU row 0, whose above row is
-    // used. That case stays out of the standard run, because the block
-    // leaves the bank filling and the stream stalls.
+    // A fill of the header alone, a fill with surplus words and a repeated
+    // fill each set the unexpected-fill error, and the window they name must
+    // still come into use. The first two go ahead of the answer to a request
+    // below CTU row 0, whose above row is used, so a bank that took either
+    // of them would give wrong samples.
     phase = "fills of the wrong length or bank";
     fault_streams.delete();
-    if (case_name == "header_only") begin
-      fault_streams.push_back(0);
-      fill_inject[0] = FILL_HEADER_ONLY;
-      fill_upper[0]  = 1'b1;
-    end
+    fault_streams.push_back(0);
+    fill_inject[0] = FILL_HEADER_ONLY;
+    fill_upper[0]  = 1'b1;
     fault_streams.push_back(1);
     fill_inject[1] = FILL_LONG;
     fill_upper[1]  = 1'b1;
@@ -2693,7 +2691,6 @@ module ipr_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("reset=%s", reset_kind));
-    void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_errors=%d", max_errors));
     void'($value$plusargs("max_cycles=%d", max_cycles));
