@@ -2,9 +2,9 @@
 .. rtl_fixes_1.rst : header-only fill and four-state pointer reset
 .. ============================================================================
 
-=======================================================
-Runs X1 and M4: fill length and four-state reset fixes
-=======================================================
+==============================================================
+Runs X1, M4 and M5: fill length and four-state reset fixes
+==============================================================
 
 1. What was run
 ===============
@@ -14,6 +14,9 @@ Runs X1 and M4: fill length and four-state reset fixes
 case then joined the standard ``test=packets`` run. After both fixes ``make lint``,
 ``make model``, every bench run and
 ``signoff run signoff/ipr.toml --only bench,coverage,mutants`` were run (run M4).
+Run M5 added the check of section 4 to the standard ``test=packets`` run on commit
+1dc3bff, ran it with seeds 1 to 6, and repeated ``make lint``, the same sign-off groups
+and ``make synth xprop``.
 
 2. Header-only fill
 ===================
@@ -63,7 +66,71 @@ their own domain's reset. The Gray copies that cross keep the link clear alone, 
 reset of one domain moves nothing that the other side reads. Bit 1 of the Gray drain
 count was clean once the binary count was.
 
-4. Result
+4. Fill that follows a dropped fill
+===================================
+
+A dropped fill returns its bank to requested a cycle after the length error, so the
+answer that follows it on ``swi_`` could meet a bank that is still filling and be refused.
+The earliest cycles are given in the following table. They are counted from the cycle of
+the length error, which is the header check of a header-only fill and the take of the
+last word (or of the first surplus word) of a short or long fill.
+
+=========================  ===========  ===========  ==============  ===========
+Fill of the wrong length   Next header  Bank lookup  Bank requested  Spare
+                           taken                     from            cycles
+=========================  ===========  ===========  ==============  ===========
+Header alone               +1           +2           +2              0
+Short                      +2           +3           +2              1
+Long, one surplus word     +1           +2           +2              0
+=========================  ===========  ===========  ==============  ===========
+
+A header waits two cycles for its check, and the first of them registers the bank lookup.
+A short fill also holds the next header until its last word has left the fill port
+register. The fabric cannot bring a header sooner, because these waits are on the core
+side of the FIFO. The hazard is therefore not reachable from the ports, but two of the
+cases have no spare cycle.
+
+The packets run now sends the answer in the ``fab_clk`` cycle after the last word of every
+fill of the wrong length, and fails if it does not. The phase for such fills runs twice,
+first with a header-only, a long and a repeated fill on streams 0 to 2, then with short
+fills of one to three random words on streams 0 and 2 and a header-only fill on stream 1.
+Every stream must give output of the CTU behind the faulty fill, matched against the
+model, and report error bit 4. A probe of the core side, which was not kept, saw the
+answer's header taken at +1 after the header-only fill and at +2 after each short fill.
+
+The check was tried against a scratch copy of the window whose drop waits one or two
+cycles longer. The results with seeds 1 to 3 are given in the following table, where the
+second column replaced the header-only and long fills with short ones.
+
+=================  =============  ===========
+Drop delay         Standard run   Short only
+=================  =============  ===========
+1 cycle (RTL)      PASS           PASS
+2 cycles           FAIL           PASS
+3 cycles           FAIL           FAIL
+=================  =============  ===========
+
+With a delay of 2 cycles and seed 1 the standard run failed with this line::
+
+  ERROR at core cycle 31487 (26512.475 ns): stream 0 gave no output beat of CTU 2
+  within 10000 cycles of its faulty fill, so its window bank 0 was left waiting
+
+No RTL logic was changed. The comment at the drop register now states that the drop must
+not wait longer. The figures of run M5 are given in the following table.
+
+=================================  ========================
+Item                               Run M5
+=================================  ========================
+``test=packets``, seeds 1 to 6     PASS
+``make lint``                      0 warnings
+Bench runs                         12 of 12
+Coverage, lines and branches       99.89% and 99.78%
+Mutants, all and control           29 of 30, 19 of 20
+``make xprop``                     PASS to 907.8 ns
+Synthesized cells                  73,751
+=================================  ========================
+
+5. Result
 =========
 
 The figures before and after are given in the following table. Cells and area are from
@@ -86,7 +153,7 @@ Line-swap cells                    5,128                     5,269
 The survivors are the same two as in run M3. The cells of units that were not changed
 also moved, by up to 241, because one mapping run covers every unit.
 
-5. Not checked
+6. Not checked
 ==============
 
 The sign-off gate-level runs, the crossing check and placement timing were not run on the
@@ -94,3 +161,7 @@ fixed tree. The saturation of the fabric side's word count is not reached by any
 extra fill of the right length for a bank that is not requested still counts as an
 answer, so the unanswered count stays one low until the stream's requests are all
 answered.
+
+The long fill with one surplus word was not isolated in the delayed-drop trial, and its
+row in the table of section 4 follows from the RTL alone. The window model has no fill of
+the wrong length and no cycle timing, so it was not run again.

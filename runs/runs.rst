@@ -26,6 +26,7 @@ C1     own checks      0fa8577     n/a       n/a        n/a       n/a       n/a 
 T1     global route    f4a5c57     -99.2     -18.8      -17.1     0         not run  n/a     n/a         cts_trial_1.rst
 X1     synthesis       721ef39+    n/a       n/a        n/a       n/a       n/a      73751   9,282       rtl_fixes_1.rst
 M4     RTL             721ef39+    n/a       n/a        n/a       n/a       n/a      n/a     n/a         rtl_fixes_1.rst
+M5     RTL             1dc3bff+    n/a       n/a        n/a       n/a       n/a      73751   9,282       rtl_fixes_1.rst
 =====  ==============  ==========  ========  =========  ========  ========  =======  ======  ==========  ==========================
 
 A commit with a plus sign means the working tree after that commit, with changes that a

@@ -186,6 +186,7 @@ module ipr_tb;
   tb_fill_request swi_request  = null;
   int           swi_index      = 0;
   int           swi_wait       = 0;
+  tb_fill_request swi_faulty   = null;
   int           fab_reset_count = 0;
   longint       fabric_activity = 0;
   int           swo_stall_left = 0;
@@ -1227,7 +1228,7 @@ module ipr_tb;
     swi_packet.delete();
     swi_packet.push_back({SWAP_FILL, request.header[59:0]});
     offset = 0;
-    for (int c = 0; c < 3 && request.kind != FILL_HEADER_ONLY; c++) begin
+    for (int c = 0; c < 3 && request.kind != FILL_HEADER_ONLY && request.kind != FILL_SHORT; c++) begin
       span = ((c == 0) ? stream.ctu_size : stream.ctu_size / 2) / 8;
       for (int half = 0; half < 2; half++) begin
         source = request.seq - stream.width + half;
@@ -1242,7 +1243,7 @@ module ipr_tb;
       end
       offset += span;
     end
-    if (request.kind == FILL_LONG) begin
+    if (request.kind == FILL_LONG || request.kind == FILL_SHORT) begin
       repeat (fabric_rng.range(1, 3)) begin
         swi_packet.push_back({fabric_rng.next(), fabric_rng.next()});
       end
@@ -1344,6 +1345,7 @@ module ipr_tb;
     swo_packet.delete();
     swi_packet.delete();
     swi_request    = null;
+    swi_faulty     = null;
     swi_index      = 0;
     swo_stall_left = 0;
   endfunction
@@ -1427,11 +1429,14 @@ module ipr_tb;
           if (swi_request.kind != FILL_PLAIN) begin
             fill_injected[swi_request.stream.sid] = 1'b1;
           end
+          if (swi_request.kind != FILL_PLAIN && swi_request.kind != FILL_REPEAT) begin
+            swi_faulty = swi_request;
+          end
           swi_packet.delete();
           swi_request = null;
           swi_index   = 0;
         end
-        if (swi_gap_percent > 0 && fabric_rng.chance(swi_gap_percent)) begin
+        if (swi_gap_percent > 0 && swi_faulty == null && fabric_rng.chance(swi_gap_percent)) begin
           swi_wait = fabric_rng.range(1, 3);
         end
       end
@@ -1440,6 +1445,16 @@ module ipr_tb;
           start_fill(fabric_queue.pop_front());
         end
       end
+
+      // Answer right after a fill of the wrong length
+      if (swi_faulty != null) begin
+        if (swi_packet.size() == 0 || swi_wait > 0 || swi_request.header[59:55] != swi_faulty.header[59:55]) begin
+          fail($sformatf("the answer to the fill of the wrong length for stream %0d bank %0d did not follow it on swi_ at once",
+                         swi_faulty.header[59:56], swi_faulty.header[55]));
+        end
+        swi_faulty = null;
+      end
+
       if (swi_wait > 0 && !(swi_valid && !swi_ready)) begin
         swi_wait--;
         swi_valid <= 1'b0;
@@ -2396,7 +2411,9 @@ module ipr_tb;
     tb_command command;
     config_cmd_t setting;
     longint    start_cycle;
-    int        fault_streams [$];
+    int        fault_streams [3] = '{0, 1, 2};
+    int        fault_kinds [2][3] = '{'{FILL_HEADER_ONLY, FILL_LONG, FILL_REPEAT},
+                                      '{FILL_SHORT, FILL_HEADER_ONLY, FILL_SHORT}};
     int        sid;
     profile = default_profile();
     for (int sid = 0; sid < 4; sid++) begin
@@ -2636,51 +2653,50 @@ module ipr_tb;
                      stream.drain_count));
     end
 
-    // A fill of the header alone, a fill with surplus words and a repeated
-    // fill each set the unexpected-fill error, and the window they name must
-    // still come into use. The first two go ahead of the answer to a request
-    // below CTU row 0, whose above row is used, so a bank that took either
-    // of them would give wrong samples.
+    // A fill of the header alone, a short or long fill and a repeated fill
+    // each set the unexpected-fill error, and the window they name must still
+    // come into use. A fill of the wrong length goes ahead of the answer to a
+    // request below CTU row 0, whose above row is used, so a bank that took
+    // it would give wrong samples. The answer follows it on swi_ without an
+    // idle cycle, to meet the bank in the first cycle that the drop allows.
     phase = "fills of the wrong length or bank";
-    fault_streams.delete();
-    fault_streams.push_back(0);
-    fill_inject[0] = FILL_HEADER_ONLY;
-    fill_upper[0]  = 1'b1;
-    fault_streams.push_back(1);
-    fill_inject[1] = FILL_LONG;
-    fill_upper[1]  = 1'b1;
-    fault_streams.push_back(2);
-    fill_inject[2] = FILL_REPEAT;
-    fill_upper[2]  = 1'b1;
-    foreach (fault_streams[i]) begin
-      sid         = fault_streams[i];
-      start_cycle = core_cycle;
-      while (!fill_injected[sid] && core_cycle - start_cycle < 40000 && !stopping) begin
-        wait_cycles(1);
+    for (int round = 0; round < 2; round++) begin
+      foreach (fault_streams[i]) begin
+        sid                = fault_streams[i];
+        fill_inject[sid]   = fault_kinds[round][i];
+        fill_upper[sid]    = 1'b1;
+        fill_injected[sid] = 1'b0;
       end
-      if (!fill_injected[sid]) begin
-        fail($sformatf("the faulty fill of stream %0d was not sent within 40000 cycles", sid));
+      foreach (fault_streams[i]) begin
+        sid         = fault_streams[i];
+        start_cycle = core_cycle;
+        while (!fill_injected[sid] && core_cycle - start_cycle < 40000 && !stopping) begin
+          wait_cycles(1);
+        end
+        if (!fill_injected[sid]) begin
+          fail($sformatf("the faulty fill of stream %0d was not sent within 40000 cycles", sid));
+        end
+        expect_errors[sid][ERR_FILL] = 1'b1;
       end
-      expect_errors[sid][ERR_FILL] = 1'b1;
+      foreach (fault_streams[i]) begin
+        sid         = fault_streams[i];
+        start_cycle = core_cycle;
+        while (streams[sid].output_ctu < fill_seq[sid] && core_cycle - start_cycle < 10000 && !stopping) begin
+          wait_cycles(1);
+        end
+        if (streams[sid].output_ctu < fill_seq[sid]) begin
+          fail($sformatf("stream %0d gave no output beat of CTU %0d within 10000 cycles of its faulty fill, so its window bank %0d was left waiting",
+                         sid, fill_seq[sid] % streams[sid].total_ctus(), fill_seq[sid] % 2));
+        end
+      end
+      feed_enable = 1'b0;
+      wait_done("streams after faulty fills", 40000);
+      foreach (fault_streams[i]) begin
+        cmd_queue.push_back(status_request(fault_streams[i], 1'b1, fault_streams[i], 1'b1));
+      end
+      wait_done("status after faulty fills", 40000);
+      feed_enable = 1'b1;
     end
-    foreach (fault_streams[i]) begin
-      sid         = fault_streams[i];
-      start_cycle = core_cycle;
-      while (streams[sid].output_ctu < fill_seq[sid] && core_cycle - start_cycle < 10000 && !stopping) begin
-        wait_cycles(1);
-      end
-      if (streams[sid].output_ctu < fill_seq[sid]) begin
-        fail($sformatf("stream %0d gave no output beat of CTU %0d within 10000 cycles of its faulty fill, so its window bank %0d was left waiting",
-                       sid, fill_seq[sid] % streams[sid].total_ctus(), fill_seq[sid] % 2));
-      end
-    end
-    feed_enable = 1'b0;
-    wait_done("streams after faulty fills", 40000);
-    foreach (fault_streams[i]) begin
-      cmd_queue.push_back(status_request(fault_streams[i], 1'b1, fault_streams[i], 1'b1));
-    end
-    wait_done("status after faulty fills", 40000);
-    feed_enable = 1'b1;
     wait_cycles(3000);
     finish_run();
   endtask
