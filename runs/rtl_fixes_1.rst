@@ -115,8 +115,8 @@ With a delay of 2 cycles and seed 1 the standard run failed with this line::
   ERROR at core cycle 31487 (26512.475 ns): stream 0 gave no output beat of CTU 2
   within 10000 cycles of its faulty fill, so its window bank 0 was left waiting
 
-No RTL logic was changed. The comment at the drop register now states that the drop must
-not wait longer. The figures of run M5 are given in the following table.
+The RTL was not changed. The drop must not wait longer than it does now, and this bench
+case guards that. The figures of run M5 are given in the following table.
 
 =================================  ========================
 Item                               Run M5
