@@ -6,9 +6,9 @@
 # Outline
 # ----------------------------------------------------------------------------
 
-# Placed standard cell area with taps and repair buffers, from the first
-# placement, and the six SRAMs
-set cell_area_um2     10476.0
+# Placed standard cell area with taps and repair buffers of the frozen RTL
+# (run F2), and the six SRAMs
+set cell_area_um2     10647.5
 set sram_area_um2     4213.44
 set utilization       0.46
 set aspect_ratio      1.6
