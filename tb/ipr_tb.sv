@@ -115,7 +115,6 @@ module ipr_tb;
 
   string        test_name       = "workload";
   string        reset_kind      = "core";
-  string        case_name       = "";
   int unsigned  seed            = 1;
   real          core_period     = 0.84175;
   real          fab_period      = 1.6667;
@@ -187,6 +186,7 @@ module ipr_tb;
   tb_fill_request swi_request  = null;
   int           swi_index      = 0;
   int           swi_wait       = 0;
+  tb_fill_request swi_faulty   = null;
   int           fab_reset_count = 0;
   longint       fabric_activity = 0;
   int           swo_stall_left = 0;
@@ -1228,12 +1228,13 @@ module ipr_tb;
     swi_packet.delete();
     swi_packet.push_back({SWAP_FILL, request.header[59:0]});
     offset = 0;
-    for (int c = 0; c < 3 && request.kind != FILL_HEADER_ONLY; c++) begin
+    for (int c = 0; c < 3 && request.kind != FILL_HEADER_ONLY && request.kind != FILL_SHORT; c++) begin
       span = ((c == 0) ? stream.ctu_size : stream.ctu_size / 2) / 8;
       for (int half = 0; half < 2; half++) begin
         source = request.seq - stream.width + half;
         for (int k = 0; k < span; k++) begin
-          if (row > 0 && col + half < stream.width && stream.drained.exists(source)) begin
+          if (request.kind != FILL_LONG && row > 0 && col + half < stream.width
+              && stream.drained.exists(source)) begin
             swi_packet.push_back(stream.drained[source].words[offset + k]);
           end else begin
             swi_packet.push_back({fabric_rng.next(), fabric_rng.next()});
@@ -1242,7 +1243,7 @@ module ipr_tb;
       end
       offset += span;
     end
-    if (request.kind == FILL_LONG) begin
+    if (request.kind == FILL_LONG || request.kind == FILL_SHORT) begin
       repeat (fabric_rng.range(1, 3)) begin
         swi_packet.push_back({fabric_rng.next(), fabric_rng.next()});
       end
@@ -1258,8 +1259,9 @@ module ipr_tb;
   endfunction
 
   // An armed stream gets one faulty packet at its next fill in the chosen
-  // CTU row. A header-only packet goes ahead of the answer and a repeat
-  // follows it, so the fabric still answers every request once.
+  // CTU row. A packet of the wrong length is dropped, so it goes ahead of
+  // the answer, and a repeat follows it. The fabric still answers every
+  // request once.
   function automatic void start_fill(tb_fill_request request);
     tb_fill_request copy;
     int             sid;
@@ -1278,15 +1280,12 @@ module ipr_tb;
     copy.kind   = fill_inject[sid];
     fill_seq[sid] = request.seq;
     case (fill_inject[sid])
-      FILL_HEADER_ONLY: begin
-        fabric_queue.push_front(request);
-        build_fill(copy);
-      end
       FILL_REPEAT: begin
         fabric_queue.push_front(copy);
         build_fill(request);
       end
       default: begin
+        fabric_queue.push_front(request);
         build_fill(copy);
       end
     endcase
@@ -1346,6 +1345,7 @@ module ipr_tb;
     swo_packet.delete();
     swi_packet.delete();
     swi_request    = null;
+    swi_faulty     = null;
     swi_index      = 0;
     swo_stall_left = 0;
   endfunction
@@ -1429,11 +1429,14 @@ module ipr_tb;
           if (swi_request.kind != FILL_PLAIN) begin
             fill_injected[swi_request.stream.sid] = 1'b1;
           end
+          if (swi_request.kind != FILL_PLAIN && swi_request.kind != FILL_REPEAT) begin
+            swi_faulty = swi_request;
+          end
           swi_packet.delete();
           swi_request = null;
           swi_index   = 0;
         end
-        if (swi_gap_percent > 0 && fabric_rng.chance(swi_gap_percent)) begin
+        if (swi_gap_percent > 0 && swi_faulty == null && fabric_rng.chance(swi_gap_percent)) begin
           swi_wait = fabric_rng.range(1, 3);
         end
       end
@@ -1442,6 +1445,16 @@ module ipr_tb;
           start_fill(fabric_queue.pop_front());
         end
       end
+
+      // Answer right after a fill of the wrong length
+      if (swi_faulty != null) begin
+        if (swi_packet.size() == 0 || swi_wait > 0 || swi_request.header[59:55] != swi_faulty.header[59:55]) begin
+          fail($sformatf("the answer to the fill of the wrong length for stream %0d bank %0d did not follow it on swi_ at once",
+                         swi_faulty.header[59:56], swi_faulty.header[55]));
+        end
+        swi_faulty = null;
+      end
+
       if (swi_wait > 0 && !(swi_valid && !swi_ready)) begin
         swi_wait--;
         swi_valid <= 1'b0;
@@ -2398,7 +2411,9 @@ module ipr_tb;
     tb_command command;
     config_cmd_t setting;
     longint    start_cycle;
-    int        fault_streams [$];
+    int        fault_streams [3] = '{0, 1, 2};
+    int        fault_kinds [2][3] = '{'{FILL_HEADER_ONLY, FILL_LONG, FILL_REPEAT},
+                                      '{FILL_SHORT, FILL_HEADER_ONLY, FILL_SHORT}};
     int        sid;
     profile = default_profile();
     for (int sid = 0; sid < 4; sid++) begin
@@ -2516,11 +2531,14 @@ module ipr_tb;
     wait_done("status after disable", 40000);
 
     // Disabled while its first fill requests are unanswered: the old fills
-    // must not reach the next enable of the stream
-    phase        = "disable with fills outstanding";
-    latency_low  = 300;
-    latency_high = 400;
-    stream       = make_stream(3, 32, 2, 2, 3, profile);
+    // must not reach the next enable of the stream. A fill of the header
+    // alone goes ahead of them, and it must not count as an answer.
+    phase          = "disable with fills outstanding";
+    latency_low    = 300;
+    latency_high   = 400;
+    stream         = make_stream(3, 32, 2, 2, 3, profile);
+    fill_inject[3] = FILL_HEADER_ONLY;
+    fill_upper[3]  = 1'b0;
     enable_stream(stream);
     feeding[3]   = 1'b0;
     while (stream.request_next < 2 && !stopping) begin
@@ -2635,54 +2653,50 @@ module ipr_tb;
                      stream.drain_count));
     end
 
-    // A fill with surplus words and a repeated fill each set the
-    // unexpected-fill error, and the window they name must still come into
-    // use. Under +case=header_only a fill of the header alone also goes
-    // ahead of the answer to a request below CTU row 0, whose above row is
-    // used. That case stays out of the standard run, because the block
-    // leaves the bank filling and the stream stalls.
+    // A fill of the header alone, a short or long fill and a repeated fill
+    // each set the unexpected-fill error, and the window they name must still
+    // come into use. A fill of the wrong length goes ahead of the answer to a
+    // request below CTU row 0, whose above row is used, so a bank that took
+    // it would give wrong samples. The answer follows it on swi_ without an
+    // idle cycle, to meet the bank in the first cycle that the drop allows.
     phase = "fills of the wrong length or bank";
-    fault_streams.delete();
-    if (case_name == "header_only") begin
-      fault_streams.push_back(0);
-      fill_inject[0] = FILL_HEADER_ONLY;
-      fill_upper[0]  = 1'b1;
-    end
-    fault_streams.push_back(1);
-    fill_inject[1] = FILL_LONG;
-    fill_upper[1]  = 1'b1;
-    fault_streams.push_back(2);
-    fill_inject[2] = FILL_REPEAT;
-    fill_upper[2]  = 1'b1;
-    foreach (fault_streams[i]) begin
-      sid         = fault_streams[i];
-      start_cycle = core_cycle;
-      while (!fill_injected[sid] && core_cycle - start_cycle < 40000 && !stopping) begin
-        wait_cycles(1);
+    for (int round = 0; round < 2; round++) begin
+      foreach (fault_streams[i]) begin
+        sid                = fault_streams[i];
+        fill_inject[sid]   = fault_kinds[round][i];
+        fill_upper[sid]    = 1'b1;
+        fill_injected[sid] = 1'b0;
       end
-      if (!fill_injected[sid]) begin
-        fail($sformatf("the faulty fill of stream %0d was not sent within 40000 cycles", sid));
+      foreach (fault_streams[i]) begin
+        sid         = fault_streams[i];
+        start_cycle = core_cycle;
+        while (!fill_injected[sid] && core_cycle - start_cycle < 40000 && !stopping) begin
+          wait_cycles(1);
+        end
+        if (!fill_injected[sid]) begin
+          fail($sformatf("the faulty fill of stream %0d was not sent within 40000 cycles", sid));
+        end
+        expect_errors[sid][ERR_FILL] = 1'b1;
       end
-      expect_errors[sid][ERR_FILL] = 1'b1;
-    end
-    foreach (fault_streams[i]) begin
-      sid         = fault_streams[i];
-      start_cycle = core_cycle;
-      while (streams[sid].output_ctu < fill_seq[sid] && core_cycle - start_cycle < 10000 && !stopping) begin
-        wait_cycles(1);
+      foreach (fault_streams[i]) begin
+        sid         = fault_streams[i];
+        start_cycle = core_cycle;
+        while (streams[sid].output_ctu < fill_seq[sid] && core_cycle - start_cycle < 10000 && !stopping) begin
+          wait_cycles(1);
+        end
+        if (streams[sid].output_ctu < fill_seq[sid]) begin
+          fail($sformatf("stream %0d gave no output beat of CTU %0d within 10000 cycles of its faulty fill, so its window bank %0d was left waiting",
+                         sid, fill_seq[sid] % streams[sid].total_ctus(), fill_seq[sid] % 2));
+        end
       end
-      if (streams[sid].output_ctu < fill_seq[sid]) begin
-        fail($sformatf("stream %0d gave no output beat of CTU %0d within 10000 cycles of its faulty fill, so its window bank %0d was left waiting",
-                       sid, fill_seq[sid] % streams[sid].total_ctus(), fill_seq[sid] % 2));
+      feed_enable = 1'b0;
+      wait_done("streams after faulty fills", 40000);
+      foreach (fault_streams[i]) begin
+        cmd_queue.push_back(status_request(fault_streams[i], 1'b1, fault_streams[i], 1'b1));
       end
+      wait_done("status after faulty fills", 40000);
+      feed_enable = 1'b1;
     end
-    feed_enable = 1'b0;
-    wait_done("streams after faulty fills", 40000);
-    foreach (fault_streams[i]) begin
-      cmd_queue.push_back(status_request(fault_streams[i], 1'b1, fault_streams[i], 1'b1));
-    end
-    wait_done("status after faulty fills", 40000);
-    feed_enable = 1'b1;
     wait_cycles(3000);
     finish_run();
   endtask
@@ -2693,7 +2707,6 @@ module ipr_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("reset=%s", reset_kind));
-    void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("max_errors=%d", max_errors));
     void'($value$plusargs("max_cycles=%d", max_cycles));
