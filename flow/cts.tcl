@@ -199,7 +199,7 @@ foreach port {core_clk fab_clk} {
   foreach cluster [cluster_pins $registers $count] {
     lassign $cluster centre pins
     lassign $centre x y
-    set buffer [odb::dbInst_create $block $leaf_buffer "${port}_leaf$index"]
+    set buffer [odb::dbInst_create $block $leaf_buffer "${port}_leaf_buffer$index"]
     set net [odb::dbNet_create $block "${port}_leaf$index"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $root
@@ -217,7 +217,7 @@ foreach port {core_clk fab_clk} {
   # beside the pin on the side nearer the pin.
   foreach pin $srams {
     set sram [$pin getInst]
-    set buffer [odb::dbInst_create $block $sram_leaf_buffer "[$sram getName]_clock_leaf"]
+    set buffer [odb::dbInst_create $block $sram_leaf_buffer "[$sram getName]_clock_buffer"]
     set net [odb::dbNet_create $block "[$sram getName]_clock_leaf"]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $root

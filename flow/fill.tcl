@@ -36,6 +36,19 @@ check_placement -verbose
 # Final views
 # ----------------------------------------------------------------------------
 
+# A Verilog module keeps cells and wires in one name space, so a cell that
+# bears the name of a net is renamed.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] ne "NULL"} {
+    $inst rename ${name}_cell
+    incr renamed
+  }
+}
+puts "cells renamed apart from nets: $renamed"
+
 # The database and DEF are written before any extraction, which drops the
 # router's patches.
 write_db $build/9_fill.odb
