@@ -28,9 +28,12 @@ set_kit_rc
 set ::clock_tree_built 1
 read_sdc constraints/ipr_func.sdc
 read_constraints constraints/ipr_func_scan.sdc
+# One set of extraction rules serves both corners. The SPEF is read back
+# for each corner, as sign-off reads it.
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build/final/ipr.spef
 foreach corner {ss ff} {
-  write_spef -corner $corner $build/final/ipr_$corner.spef
+  read_spef -corner $corner $build/final/ipr.spef
 }
 
 # ----------------------------------------------------------------------------
