@@ -101,7 +101,7 @@ covers a finding exists and passes now, or comes with the layout pass.
        The edge filters share the lanes' weighted sum in PI.
      - Layout pass: placement timing at SS (runs P1 to P5), then sign-off setup and hold on
        the routed layout
-     - Layout pass
+     - Run F1: setup at SS misses by 54.9 ps, open
    * - DR-8
      - Medium
      - Ready flops with a synchronous clear still showed 1 in the first cycle of a reset,
@@ -114,7 +114,7 @@ covers a finding exists and passes now, or comes with the layout pass.
        word of a transfer and with the pin released within 11 ps of an edge. Layout pass:
        sign-off gate-level runs from random starts. Four-state simulation of the netlist
        (``make xprop``)
-     - Bench and four-state run now, gate-level runs with the layout pass
+     - Now: bench, four-state run on the frozen RTL, gate-level runs in run F1 (24 of 24)
    * - DR-9
      - Medium
      - Three unit commands for a disabled stream filled its queue and blocked the command
@@ -140,7 +140,7 @@ covers a finding exists and passes now, or comes with the layout pass.
        over the SRAM band, wider M8 and M9 straps there, and the pairs spread if needed.
      - Layout pass: IR drop on the first floorplan (run IR1), then sign-off static IR drop
        on the routed layout
-     - Layout pass
+     - Run F1: 0.57% on VDD and 0.65% on VSS, an estimate
    * - DR-12
      - Medium
      - The loop was stated as 9 and 10 cycles. Two reads from one SRAM make it 11, and a
@@ -171,7 +171,7 @@ covers a finding exists and passes now, or comes with the layout pass.
        paths, the clock tree and repair add about 5,000, so 8 lanes place about 54,500.
      - Placed cells are budgeted. The lane rule that followed was replaced by R2-3.
      - Layout pass: cell counts of synthesis and placement, recorded for runs P1 to P5
-     - Layout pass
+     - Run F1: 84,429 cells after the tree and repair, above the budget, open
 
 The review also found the following sound: the column-indexed above window and the
 row-group left store with its corner sample, for every size, component and CTU boundary,
@@ -223,7 +223,7 @@ the plan, and each is given in the following table with its fix and cover.
        lanes.
      - ``test=peak4x4``: 16 streams of 4x4 units, figures ``cycles_per_4x4`` and ``lanes``.
        Layout pass: placed cell counts in runs
-     - Now, cell counts with the layout pass
+     - Now. Run F1 placed 84,429 cells after the tree and repair
    * - R2-4
      - High
      - ``swi_ready`` was gated by the core reset, which is asynchronous to ``fab_clk``. The
@@ -235,7 +235,8 @@ the plan, and each is given in the following table with its fix and cover.
        ``swi_ready`` is low.
      - ``test=reset`` with ``reset=core``: a core reset at every word of a fill. Layout
        pass: sign-off crossing check on the final netlist
-     - Bench now, crossings with the layout pass
+     - Bench now. Crossings in run F1 fail on the reset synchronizer and the raw reset
+       paths, open
    * - R2-5
      - High
      - After a core reset or a disable, the fabric answered the old fill requests in

@@ -128,3 +128,6 @@ has not yet seen a GDS of the block, and the SRAM has no GDS of its own, so only
 abstract shows that it holds no M7. ``check_floorplan`` cannot read routed M7 wires, which
 only the GDS check covers. The clock and utilization checks have not run on a detail-routed
 database of the block. No clock transition limit is set, so no clock slew check exists.
+
+Run F1 then ran every own check on the block's final views, the reserved-track check on
+its GDS among them, with the results of runs/first_pass_1.rst, section 5.

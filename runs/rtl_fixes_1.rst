@@ -153,11 +153,32 @@ Line-swap cells                    5,128                     5,269
 The survivors are the same two as in run M3. The cells of units that were not changed
 also moved, by up to 241, because one mapping run covers every unit.
 
-6. Not checked
+6. Placement of the frozen RTL
+==============================
+
+Run F2 took the fixed tree (commit 3a9279d) through placement, scan stitching, the clock
+tree and global route with 5 threads, in the outline of the first placement. The figures
+are given in the following table. The outline that the freeze takes follows from them
+(specification, section 14.3). Detailed routing of run F2 was started and stopped, because
+the route of run F1 showed that it would not end in this session.
+
+=========================================  ========================
+Figure                                     Run F2
+=========================================  ========================
+Standard cells placed, with taps           75,154
+Standard-cell area placed                  10,647.5 um2
+Utilization at placement                   47.1%
+Setup WNS / TNS at SS, placement           -29.9 ps, -0.31 ns
+Hold buffers after the tree                7,321
+Setup WNS at SS, global route              -29.4 ps, TNS -2.44 ns
+Hold WNS at FF, global route               -3.0 ps
+Global-route overflow                      0
+=========================================  ========================
+
+7. Not checked
 ==============
 
-The sign-off gate-level runs, the crossing check and placement timing were not run on the
-fixed tree. The saturation of the fabric side's word count is not reached by any test. An
+The sign-off gate-level runs and the crossing check were not run on the fixed tree. The saturation of the fabric side's word count is not reached by any test. An
 extra fill of the right length for a bank that is not requested still counts as an
 answer, so the unanswered count stays one low until the stream's requests are all
 answered.

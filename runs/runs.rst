@@ -7,8 +7,10 @@ Runs
 ========
 
 Every run that decided something is listed in the following table, with its record.
-Slacks are at SS in mode ``func`` with ideal clocks and placement parasitics. DRC is not
-run before routing.
+Slacks are at SS in mode ``func``, with ideal clocks and placement parasitics before the
+clock tree, global-route parasitics at global route, and extracted after detailed routing
+(run F1). Hold is the worst hold slack that the run's record gives. DRC is the count of
+the kit's deck.
 
 =====  ==============  ==========  ========  =========  ========  ========  =======  ======  ==========  ==========================
 Run    Stage reached   Commit      WNS (ps)  TNS (ns)   Hold      Overflow  DRC      Cells   Area (um2)  Record
@@ -27,8 +29,13 @@ T1     global route    f4a5c57     -99.2     -18.8      -17.1     0         not 
 X1     synthesis       721ef39+    n/a       n/a        n/a       n/a       n/a      73751   9,282       rtl_fixes_1.rst
 M4     RTL             721ef39+    n/a       n/a        n/a       n/a       n/a      n/a     n/a         rtl_fixes_1.rst
 M5     RTL             1dc3bff+    n/a       n/a        n/a       n/a       n/a      73751   9,282       rtl_fixes_1.rst
+F2     global route    3a9279d     -29.4     -2.44      -3.0      0         not run  75154   10,648      rtl_fixes_1.rst
+C2     clock tree      2bfe8c3+    n/a       n/a        n/a       n/a       n/a      n/a     n/a         cts_balance_1.rst
+F1     sign-off        1b31f40+    -54.9     -1.97      -20.8     0         228      84429   11,344      first_pass_1.rst
 =====  ==============  ==========  ========  =========  ========  ========  =======  ======  ==========  ==========================
 
 A commit with a plus sign means the working tree after that commit, with changes that a
-later commit holds. Area is the standard-cell area without the SRAMs. Run P5 used the
+later commit holds. Area is the standard-cell area without the SRAMs. Run F1 used the
+fill script of commit 3958800, and its cell count includes 7,244 hold buffers but no fill
+or tap cells. Run P5 used the
 flow scripts of commit 0fa8577.

@@ -7,63 +7,99 @@ pipeline on `core_clk` (1.188 GHz), keeps every stream's neighbor samples in six
 hardened flat on ASAP7 as one level. Results are bit-exact against a reference model that
 follows the intra prediction and reconstruction clauses of H.265.
 
-![Placed layout](runs/layout.png)
+![Routed layout](runs/layout.png)
 
-The picture shows the placed block of run P5, drawn by `make layout-png` (flow/layout_png.tcl
-and flow/layout_png.py): the six SRAMs on the north edge, standard cells in grey, pins in
-red and yellow.
+The picture shows the routed block of run F1, drawn by `make layout-png` (flow/layout_png.tcl
+and flow/layout_png.py) from the final DEF: the six SRAMs on the north edge, standard cells in
+grey, wires from M2 (dark blue) to M7 (white), pins in red and yellow.
 
 ## Targets and measured results
 
-Each figure names the run and commit that gave it. Runs are recorded in `runs/`.
-
-The block is not signed off: this is the trial netlist, placed at full size. No clock
-tree, routing, GDS or full sign-off run exists yet. The table below gives each target
-against the measured figure, the run that gave it and the commit.
+The block is not signed off. Run F1 is the first full pass, from synthesis to the GDS, with a
+complete sign-off run that ends SIGNOFF OPEN: every check that fails stands in
+`signoff/pending` with its figure. Run F1 used the RTL of commit 721ef39, before the last two
+RTL fixes and the freeze (below). The table gives each target against the measured figure,
+with the run and commit that gave it. Runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, setup slack at placement (trial bound) | no worse than -42 ps | -21.7 ps, TNS -0.21 ns | P5, 8f5eb78 (flow 0fa8577) |
-| Hold slack | 0 ps at sign-off | -11.6 ps at placement, before hold repair | P5, 8f5eb78 |
-| Placed standard cells | about 50,000, ceiling 100,000 | 75,797 | P5, 8f5eb78 |
-| SRAMs | six `fakeram_256x64` | six | P5, 8f5eb78 |
-| Outline | 1.6:1, 46% utilization | 224.64 x 140.40 um core, 47.2% | P5, 8f5eb78 |
-| SLVT share | at most 32% | 7.0% | P5, 8f5eb78 |
-| Global-route overflow | zero | zero (after placement) | P5, 8f5eb78 |
-| Static IR drop per rail | at most 3% | 0.93% VDD, 1.42% VSS (estimate) | IR1, 1431d41 and later |
-| Sustained samples per cycle per lane | at least 0.6375 (5.1 at 8 lanes) | 0.971 (7.765 at 8 lanes) | bench `test=workload`, d4973f0 |
-| Peak 4x4 lane-cycles | at most 16 | 16 (one 4x4 every 2 cycles) | bench `test=peak4x4`, d4973f0 |
-| Reconstruct-to-predict loop | at most 13 cycles | 11 | bench `test=loop`, d4973f0 |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | M3 and the bench fix, d4973f0 |
-| Reserved M7 tracks | no block wiring on them | blocked in the flow; GDS check not run | not run |
-| Setup and hold at every corner and mode, extracted | no negative slack | not run | not run |
+| Setup slack, `func`, SS, extracted | not negative | -54.9 ps, TNS -1.97 ns, 189 endpoints | F1, 1b31f40 (fill 3958800) |
+| Setup slack, `func`, TT and FF | not negative | +54.8 ps, +63.7 ps | F1, 1b31f40 |
+| Setup slack, `shift`, SS, TT and FF | not negative | -2.38, -2.33, -2.30 ns, from `core_rst_n` to `res_ready` (a constraint fault) | F1, 1b31f40 |
+| Hold slack, `func` and `shift`, SS, TT and FF | not negative | -20.8, -12.6, -10.3 ps, from `scan_in[12]` | F1, 1b31f40 |
+| Global-route overflow | zero | zero | F1, 1b31f40 |
+| Router violations after detailed route | none | 233, of which 225 Rect Only at clock via stacks, and 2 shorts | F1, 1b31f40 |
+| DRC, kit deck | no class beyond a stock block's | 228 markers in M4 and M5 bend and width rules | F1, 1b31f40 |
+| LVS (metal traced to pins) | clean | 1 short, VDD to a net of the reference builder | F1, 1b31f40 |
+| Static IR drop per rail | at most 3% | 0.57% VDD, 0.65% VSS (estimate, SRAM power as stated) | F1, 1b31f40 |
+| Power at the workload | none | 58.4 mW (estimate, 38.0 mW of it the SRAMs) | F1, 1b31f40 |
+| SLVT share | at most 32% | 8.9% | F1, 1b31f40 |
+| Utilization | 46% | 49.8% with the SRAMs after the tree and repair (42.0% beside them); the frozen outline gives 45.5% at placement | F1, 1b31f40; F2, 3a9279d |
+| Clock skew, all sinks of a clock | 30 ps (own budget) | core_clk 58.7 ps SS, 38.2 ps FF; fab_clk 30.4 ps SS | F1, 1b31f40 |
+| Clock insertion delay | 420 ps (own budget) | 283.0 ps core_clk, 146.3 ps fab_clk, SS | F1, 1b31f40 |
+| Clock pin slew at TT | at most 60 ps | 94 ps, 309 of 12,374 pins over | F1, 1b31f40 |
+| Reserved M7 tracks | no shape within 48 nm | 0 of 133,253 M7 shapes in the GDS | F1, 1b31f40 |
+| Placed standard cells | about 50,000, ceiling 100,000 | 84,429 after the tree and repair (7,244 hold buffers); 75,154 at placement of the frozen RTL | F1, 1b31f40; F2, 3a9279d |
+| SRAMs | six `fakeram_256x64` | six | F1, 1b31f40 |
+| Outline | 1.6:1, 46% utilization | 224.64 x 140.40 um core (F1); 228.96 x 142.56 um from the freeze | F1; F2, b266be7 |
+| Sustained samples per cycle per lane | at least 0.6375 (5.1 at 8 lanes) | 0.971 (7.765 at 8 lanes) | F1 sign-off bench, 1b31f40 |
+| Peak 4x4 lane-cycles | at most 16 | 16 | F1 sign-off bench, 1b31f40 |
+| Reconstruct-to-predict loop | at most 13 cycles | 11 | F1 sign-off bench, 1b31f40 |
+| Coverage, lines and branches | at least 90% | 99.77% and 99.77% (99.89% and 99.78% on the frozen RTL) | F1, 1b31f40; M5, 1dc3bff |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | F1, 1b31f40; M5, 1dc3bff |
+| Gate-level bench, synthesized and final netlist | passes | 24 of 24 | F1, 1b31f40 |
+| Scan shift through every chain | passes | 20 chains, 12,365 flops | F1, 1b31f40 |
+| Four-state simulation after reset | no unknown control output | fails on the RTL of F1, passes on the frozen RTL | F1, 1b31f40; X1, 1dc3bff |
 
+## RTL freeze
+
+The RTL is frozen at commit 1dc3bff. A later change to `rtl/` needs a reason from a report,
+a review or a failing test. The frozen RTL placed 75,154 standard cells with 10,647.5 um2 of
+cell area (run F2), and the outline at 46% in a 1.6:1 rectangle is a 228.96 x 142.56 um core
+(45.5%) in a 233.28 x 146.88 um die, which the flow uses from commit b266be7 on
+(specification, section 14.3). The two fixes since run F1 are in runs/rtl_fixes_1.rst: a fill
+of the wrong length is now dropped as the interface states, and the binary FIFO pointers take
+their domain's reset, so the four-state simulation passes.
 
 ## Status
 
-Closed: the specification, interface and review table; the reference model; the Murphi
-models of the window protocol and the pipeline (`make model`, no error found); the full-size
-RTL at 8 lanes, bit-exact against the model in all twelve bench runs; the constraints for
-`func` and `shift`; the flow from synthesis through detailed placement with the floorplan,
-power grid, taps and scan flop swap; placed timing within 5% of the period.
+Closed in this pass: scan chains stitched by placement (18 `core_clk` chains and 2
+`fab_clk` chains) with a shift simulation through every chain; two-level clock trees
+(specification, section 8.1); repair at SS and FF after the tree and at global route;
+global route with zero overflow; detailed route, fill and the GDS; the final database,
+DEF, netlist and SPEF; a complete sign-off run, recorded in runs/first_pass_1.rst; the
+own checks, each seen to fail once on a bad input (runs/own_checks.rst); coverage in CI;
+a test or run for each design-review finding DR-1 to DR-15 (doc/design_review.rst); the
+two RTL fixes that these runs called for; RTL freeze.
 
-Started for the full layout pass: scan stitching by placement (20 chains) with a shift
-simulation that flushes every chain, and first clock-tree and global-route stages (run T1:
-zero overflow, but SS setup -99.2 ps at global route after 11,301 hold buffers, because
-gated and ungated clock branches are not balanced).
-
-Open, in the order the work will take them:
-- Balanced clock trees, detailed routing, GDS and the first complete sign-off run.
-- The crossings, structure, equivalence and gate-level checks, which need the final netlist.
-- Coverage in CI, which joins at RTL freeze.
-- The placed cell count is 52% above the requirement's 50,000 (ceiling 100,000). The
+The sign-off run of F1 reads SIGNOFF FAIL, and every failing item stands in
+`signoff/pending` with its figure, together with the own checks' misses. Open, in the
+order the closure work will take them:
+- An ECO stage on the routed database: setup at SS (-54.9 ps), the hold misses from
+  `scan_in[12]`, and the router's two shorts, which also fail LVS.
+- The shift SDC bounds the reset pins at 840 ps while it gives the core outputs a 3 ns
+  budget, so `core_rst_n` to `res_ready` can never meet it.
+- Via stacks of clock nets on M4 and M5 (Rect Only, DRC bend and width markers).
+- Clock pin slew at TT and the sink spread: smaller leaves or stronger leaf drivers.
+- Slew on the scan enable (0.40 ns at FF) and buffers at 69 ports.
+- Crossings: the core reset synchronizer's first stage feeds six second stages (an RTL
+  change), and the raw reset paths to the port registers need their [[crossing]] entry.
+- The rtl check finds 478 registers whose next states differ from the RTL. Gatesim
+  passes, and synthesis merged and renamed registers, but no mismatch is explained yet.
+- The scan ports have no port budget in the specification's limits.
+- The frozen RTL is placed (run F2) but not yet routed; F1 ran on the RTL before the fixes.
+- The cell count stays 50% to 70% above the requirement's 50,000 (ceiling 100,000). The
   specification (section 14.1) gives where the plan's figures could not hold.
 - Pictures with more than one tile column are not supported (interface, section 7).
-- A fill packet that is only a header completes in the cycle its header is accepted, and the
-  bank then stays in the filling state; no test covers it yet.
-- Two mutants survive: a counter bit that no input can reach, and the asynchronous set of one
-  reset copy, which only delays that copy by one edge while the ports are held by the pin.
-
+- Weaknesses found and not yet tested: an enable taken at the command port while a
+  request that a core reset cut short is still owed its fill; an extra fill of the right
+  length for a bank that is not requested counts as an answer, so the unanswered count
+  runs one low until the stream's requests are answered; a status request can read a bank
+  as filling for one cycle after a dropped fill; the drop of a wrong-length fill has no
+  cycle to spare before the next header.
+- Two mutants survive: a counter bit that no input can reach, and the asynchronous set of
+  one reset copy, which only delays that copy by one edge while the ports are held by the
+  pin.
 
 ## Layout of the repository
 
@@ -72,8 +108,10 @@ Open, in the order the work will take them:
 | `rtl/`         | SystemVerilog RTL, one module per file; `ipr.sv` is the top level       |
 | `model/`       | Reference model package (H.265 intra prediction) and the Murphi models  |
 | `tb/`          | Top-level self-checking testbench and simulation models of kit cells    |
+| `tests/`       | Scan shift and four-state simulations of the netlist                    |
 | `constraints/` | SDC for the modes `func` and `shift`                                    |
-| `flow/`        | Yosys and OpenROAD scripts, one per stage, and the floorplan check       |
+| `flow/`        | Yosys and OpenROAD scripts, one per stage, and the floorplan check      |
+| `checks/`      | The project's own checks of the finished layout                         |
 | `signoff/`     | Sign-off configuration, locked limits and the list of open items        |
 | `doc/`         | Specification, interface, integration notes and the design review table |
 | `runs/`        | Run table, run records, report excerpts and the layout picture          |
@@ -81,9 +119,9 @@ Open, in the order the work will take them:
 ## Tools
 
 The project needs the installed `signoff` command, which is the project's sign-off, together
-with Verilator 5, Yosys with `read_slang`, OpenROAD, KLayout, the ASAP7 platform of
-OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`) and GNU make. `make model` also needs the
-Debian package `rumur`.
+with Verilator 5, Icarus Verilog, Yosys with `read_slang`, OpenROAD, KLayout, the ASAP7
+platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), Tcl with the Debian package
+`tcllib`, and GNU make. `make model` also needs the Debian package `rumur`.
 
 ## Use
 
@@ -91,17 +129,21 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff run signoff/ipr.toml --only lock,design,bench,mutants,goals`, the flow from synthesis
-through global placement with the floorplan check, and `signoff run --early` on the placed
-database. Other targets:
+It runs `signoff run signoff/ipr.toml --only lock,design,bench,coverage,mutants,goals`, the
+flow from synthesis through global placement with the floorplan check, and
+`signoff run --early` on the placed database. Other targets:
 
-| Target              | Action                                                             |
-|---------------------|--------------------------------------------------------------------|
+| Target              | Action                                                              |
+|---------------------|---------------------------------------------------------------------|
 | `make sim TEST=...` | Build the testbench with Verilator and run one test                 |
 | `make lint`         | Verilator lint of the RTL                                           |
 | `make model`        | Murphi models of the window protocol and the pipeline (outside CI)  |
 | `make place`        | Flow through detailed placement, databases under `build/flow/`      |
-| `make ir-floorplan` | Static IR analysis of the first floorplan                           |
-| `make signoff`      | Every sign-off check                                                |
+| `make flow-final`   | Flow to the GDS, the final database, DEF, netlist and SPEF          |
+| `make scan-shift`   | Shift a pattern through every scan chain of the stitched netlist    |
+| `make own-checks`   | Reserved M7 tracks, overflow, SLVT share, utilization, clock tree   |
+| `make xprop`        | Four-state simulation of the netlist through reset (Icarus)         |
+| `make layout-png`   | The layout picture from the final DEF                               |
+| `make signoff`      | The whole pass: flow to GDS, every sign-off check and own checks    |
 
 `build/` holds every generated file and is not part of the repository.
