@@ -120,8 +120,11 @@ took 63 minutes with 14 threads and left 233 violations, 225 of them of kind Rec
 4. Sign-off
 ===========
 
-The run ended with the following line, and every failing item now stands in
-``signoff/pending`` with its figure::
+The first run ended with the following line. Every failing item then went into
+``signoff/pending`` with its figure, and a second whole run on the same files
+(``signoff run signoff/ipr.toml -j 10``, about 19 minutes) read
+``SIGNOFF OPEN ipr (not signed off): 20 passed``, with the record check passing against
+runs/signoff.csv. The verdict lines of both runs are kept in runs/f1/::
 
   SIGNOFF FAIL ipr (not signed off): 19 passed; failed: rtl, crossings, routing, drc, lvs,
   slack, clocks, electrical, sdc; not applicable: frozen, antenna, rebuilt, levels, faults,

@@ -72,8 +72,8 @@ own checks, each seen to fail once on a bad input (runs/own_checks.rst); coverag
 a test or run for each design-review finding DR-1 to DR-15 (doc/design_review.rst); the
 two RTL fixes that these runs called for; RTL freeze.
 
-The sign-off run of F1 reads SIGNOFF FAIL, and every failing item stands in
-`signoff/pending` with its figure, together with the own checks' misses. Open, in the
+The sign-off run of F1 reads SIGNOFF OPEN: every failing item stands in `signoff/pending`
+with its figure, together with the own checks' misses. Open, in the
 order the closure work will take them:
 - An ECO stage on the routed database: setup at SS (-54.9 ps), the hold misses from
   `scan_in[12]`, and the router's two shorts, which also fail LVS.
