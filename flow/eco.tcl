@@ -263,6 +263,10 @@ repair_timing -setup -repair_tns 100 -max_passes 10 \
 repair_timing -hold -hold_margin 10 -max_buffer_percent 2
 set count_hold [llength [$block getInsts]]
 
+# Slack after the repair, on the routed parasitics of unchanged nets and
+# estimates for the new ones, before the cells are legalized
+timing_summary $summary repaired
+
 # ----------------------------------------------------------------------------
 # Changed cells
 # ----------------------------------------------------------------------------
@@ -395,17 +399,23 @@ foreach name [array names touched] {
 puts "changed cells moved: $moved, nets touched: [array size touched], wires removed: $destroyed"
 
 # ----------------------------------------------------------------------------
-# Incremental route
+# Global route of the changed nets
 # ----------------------------------------------------------------------------
 
 # With no cell changed the routed database stands as it is, since the
 # router would still take half an hour for its first pass over the die.
+#
+# Otherwise the changed nets get global routes only. Their incremental
+# detailed route did not converge in two full layouts: in run F6 it stayed
+# at 683 violations from the fifth to the twentieth iteration, in run F9 at
+# 142 from the third, after a restart for DRT-1231 (50 and 77 minutes), and
+# the full route of the next stage took over both times and reached zero.
+# That stage now routes the whole design from the guides that this global
+# route leaves.
 if {[array size touched] == 0} {
   puts "eco: no cell changed, the routed database is kept"
-  set violations    "not rerouted"
-  set route_seconds 0
+  set violations "not rerouted"
   global_route -end_incremental
-  write_db $build/9_eco.odb
 } else {
   tee -variable route_log "global_route -end_incremental -verbose \
     -congestion_report_file $reports/eco_congestion.rpt"
@@ -418,47 +428,19 @@ if {[array size touched] == 0} {
   if {$overflow > 0} {
     error "eco global route: overflow $overflow (horizontal $horizontal, vertical $vertical)"
   }
-
-  # The router can stop with DRT-1231 on a pin of a net that was not touched,
-  # when a new neighbour takes its access points. That net loses its wires
-  # too and the route starts again.
-  set route_start [clock seconds]
-  set attempts 0
-  while {[catch {tee -variable route_log "detailed_route -output_drc $reports/eco_drc.rpt \
-      -or_seed 1 -droute_end_iter 20 -drc_report_iter_step 5 -verbose 1"} message]} {
-    set stranded [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    if {![llength $stranded] || [incr attempts] > 3} {
-      error "eco detailed route: $message"
-    }
-    foreach {line pin} $stranded {
-      set term [$block findITerm $pin]
-      set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        puts "DRT-1231 on $pin: wires of [$net getName] removed"
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-  }
-  set route_seconds [expr {[clock seconds] - $route_start}]
-  set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $route_log] end]
-  puts "eco detailed route in $route_seconds s, $violations violations, $attempts restarts"
-
-  # The database is written ahead of the checks, so that no later failure
-  # costs the route.
-  write_db $build/9_eco.odb
+  set violations "not detail-routed"
 }
-if {![design_is_routed]} {
-  error "eco detailed route: the design has unrouted nets"
-}
+write_db $build/9_eco.odb
 
 # ----------------------------------------------------------------------------
 # Timing after the ECO
 # ----------------------------------------------------------------------------
 
-read_parasitics $build/9_eco.odb $eco_dir/9_eco.spef
-timing_summary $summary after
+# The changed nets have no detailed wires, so the slack of the changed
+# layout is extracted after the full route of the next stage. The path
+# reports give the state after the repair ('repaired' in the summary).
 puts $summary "router violations after the eco route  $violations"
-puts $summary "eco run time  [expr {[clock seconds] - $start}] s, detailed route $route_seconds s"
+puts $summary "eco run time  [expr {[clock seconds] - $start}] s"
 close $summary
 
 report_checks -path_delay max -scenes ss -group_path_count 10 -sort_by_slack -format full_clock_expanded \

@@ -53,12 +53,12 @@ puts "router violations after the eco route: $eco_violations"
 # Full detailed route
 # ----------------------------------------------------------------------------
 
-# The incremental route of the ECO can stall with violations that no later
-# iteration removes (683 from the fifth to the twentieth iteration of run
-# F6, shorts on M2 to M4 beside rerouted clock tree and scan enable nets).
-# Every signal wire is then removed, and the whole design is routed again
-# from the global routes, which the database keeps, as the detailed route
-# stage does.
+# The ECO leaves the nets that it changed with global routes only, since
+# their incremental detailed route stalled in runs F6 and F9 (683 and 142
+# violations that no later iteration removed). Every signal wire is removed
+# here, and the whole design is routed again from the global routes, which
+# the database keeps, as the detailed route stage does. An ECO that changed
+# no cell ("not rerouted") leaves the routed database as it stands.
 if {$eco_violations eq "not rerouted" || $eco_violations eq "0"} {
   puts "eco route: the ECO database stands as routed"
   set violations    $eco_violations
