@@ -383,7 +383,7 @@ packet, a packet outside the picture, and the command bandwidth of the packets.
 
 The routed layout of run F1 and its sign-off run were reviewed against the plan. Its six
 findings are given in the following table with their fixes. The last column names the run
-whose figures show the state of each, which is run F6 for the layout.
+whose figures show the state of each, which is run F9 for the layout.
 
 .. list-table::
    :header-rows: 1
@@ -405,7 +405,7 @@ whose figures show the state of each, which is run F6 for the layout.
        leaf by leaf (runs/cts_leaves_1.rst). The leaf spread itself narrowed little.
      - Hold buffers and hold slack in the runs table, the own clock tree check (skew) and
        the scan shift simulation of the final netlist
-     - Run F6: 1,497 hold buffers in all against 7,244, sign-off hold -0.35 ps at SS on one scan input, skew 57.9 ps at SS, clock pin slew at TT 114.3 ps after the ECO's leaf step (open)
+     - Run F9: 1,774 hold buffers in all against 7,244, sign-off hold met (+7.6 ps at FF), skew 47.6 ps at SS against the own 30 ps, clock pin slew at TT 63.6 ps on 4 pins of one leaf (open)
    * - F-2
      - High
      - The raw reset pins gated the port readys, so ``core_rst_n`` reached port registers'
@@ -416,7 +416,7 @@ whose figures show the state of each, which is run F6 for the layout.
        path from a reset pin reaches an output in either mode.
      - Sign-off crossings and slack; ``test=reset`` judges the port outputs 1 ps after
        every fall of a pin
-     - Run F6: crossings pass, shift output setup passes
+     - Run F9: crossings pass, shift output setup passes
    * - F-3
      - High
      - The core reset synchronizer's first stage fed six second stages.
@@ -425,7 +425,7 @@ whose figures show the state of each, which is run F6 for the layout.
        edge.
      - Sign-off crossings; reset tests at the minimum length; ``make formal`` (both reset
        outputs low while the pin is low)
-     - Run F6: crossings pass; proofs now
+     - Run F9: crossings pass; proofs now
    * - F-4
      - High
      - Clock nets on M4 and above left Rect Only and M4 and M5 width and bend errors at
@@ -435,7 +435,7 @@ whose figures show the state of each, which is run F6 for the layout.
        M5.W.3), and the clock rule doubled the width. The rule now doubles the spacing at
        minimum width, and the router runs without an iteration cap.
      - Router violations, sign-off routing, DRC and LVS
-     - Run F6: 0 router violations after 6 iterations, and again after the full route that follows the ECO; routing, LVS and DRC pass
+     - Run F9: 0 router violations after 8 iterations, and again after the full route that follows the ECO; routing, LVS and DRC pass
    * - F-5
      - Medium
      - The worst setup path (-54.9 ps) in each predictor lane was an index register driving
@@ -444,9 +444,9 @@ whose figures show the state of each, which is run F6 for the layout.
        a copy of the availability bits for the substitution scan (runs/register_copies_1.rst).
        The ECO stage resizes the clock leaves of the worst paths and repairs what is left
        on the routed database, and threshold swaps follow the full route after it
-       (runs/closure_2.rst).
+       (runs/closure_2.rst, runs/closure_3.rst).
      - Slack at SS, TT and FF in both modes
-     - Run F6: setup met at SS, TT and FF in both modes (+0.07 ps at SS)
+     - Run F9: setup met at SS, TT and FF in both modes (+0.4 ps at SS)
    * - F-6
      - Medium
      - The own utilization check held the final figure after the tree and repair to the 46%
@@ -454,4 +454,4 @@ whose figures show the state of each, which is run F6 for the layout.
      - The check holds the utilization at the legal placement to 46% and reports the final
        figure beside it.
      - Own utilization check
-     - Now; run F6 measures 48.4% at placement and 49.9% at the end (open)
+     - Now; run F9 measures 48.2% at placement and 49.8% at the end (open)

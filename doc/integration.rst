@@ -423,7 +423,7 @@ reports are not copied to ``build/views``. The sign-off run writes its report to
 ``make ir-report RUN=name`` turns the sign-off run's output into the IPR Static IR Report,
 which gives the drop of each rail, the M9 feed pins and the worst region.
 
-The views committed now were built from the final layout of run F6, in the frozen die of
+The views committed now were built from the final layout of run F9, in the frozen die of
 233.28 um by 146.88 um. That layout is not signed off, and its open items are given in
 section 10.
 
@@ -501,12 +501,10 @@ The block does not support the following:
 * A memory built-in self-test. The SRAM arrays are not on a scan chain.
 * Constraints for capture. The SDC covers the func and shift modes only.
 
-The block is not yet signed off. The open items of run F6 are the following, and the
+The block is not yet signed off. The open items of run F9 are the following, and the
 README gives each with its figure:
 
-* hold at SS on one scan input, by 0.35 ps,
-* the clock pin slew at TT on 100 pins (114.3 ps against 60 ps),
-* the comparison of the final netlist with the RTL, which fails on registers that
-  synthesis recoded or moved, not on a functional difference,
-* the project's own budgets for clock skew (57.9 ps against 30 ps) and starting
-  utilization (48.4% against 46%).
+* the clock pin slew at TT on 4 pins of one leaf (63.6 ps against 60 ps),
+* the slew at FF on 15 loads of two internal high-fanout nets (328.6 ps against 320 ps),
+* the project's own budgets for clock skew (47.6 ps at SS against 30 ps) and starting
+  utilization (48.2% against 46%).

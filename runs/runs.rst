@@ -51,7 +51,8 @@ F5     global route    5e9bcc8     -27.9     -1.15      +4.5      0         not 
 F6     sign-off        6443b6f     +0.07     0.0        -0.35     0         0        87379   11,925      closure_2.rst
 F7     clock tree      3dfe7a4+    n/a       n/a        n/a       n/a       n/a      n/a     n/a         cts_leaves_2.rst
 F8     clock tree      3dfe7a4+    n/a       n/a        n/a       n/a       n/a      n/a     n/a         cts_leaves_2.rst
-F9     global route    aaaee59     -39.7     -2.44      +2.8      0         not run  86938   n/a         closure_2.rst
+F9     sign-off        c1cd2be     +0.4      0.0        +7.6      0         0        87310   11,914      closure_3.rst
+R1     full route      892704c     n/a       n/a        n/a       0         not run  n/a     n/a         closure_3.rst
 =====  ==============  ==========  ========  =========  ========  ========  =======  ======  ==========  ==========================
 
 A commit with a plus sign means the working tree after that commit, with changes that a
@@ -68,4 +69,8 @@ registers (closure_1.rst). Run F4b rebuilt F4's tree with the fixed chain order.
 rebuilt the tree on F4's stitched placement, and only F6 went on to routing. Run F6's
 ECO, full route after the ECO and threshold swaps ran with the later commits named in
 closure_2.rst. Runs F7 and F8 tried tree stages that were not committed. Run F9 took the
-synthesis of run X3 through global route, and its detailed route was stopped.
+synthesis of run X3 through global route with the flow of aaaee59 (closure_2.rst), and
+from the ECO on with the commit given, later commits adding only its views and open
+items. Run R1 is the flow from a clean clone with 8 threads in every stage, up to detailed
+route at c1cd2be and from the ECO on at 892704c; it had not finished its full route after
+the ECO when this table was written.

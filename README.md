@@ -9,56 +9,57 @@ follows the intra prediction and reconstruction clauses of H.265.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the final routed block of run F6, drawn by `make layout-png`
+The picture shows the final routed block of run F9, drawn by `make layout-png`
 (flow/layout_png.tcl and flow/layout_png.py) from the final DEF: the six SRAMs on the north
 edge, standard cells in grey, wires from M2 (dark blue) to M7 (white), pins in red and yellow.
 
 ## Targets and measured results
 
-The block is not signed off. Run F6 (runs/closure_2.rst) is the last full layout: the RTL
-as changed for closure, from the clock tree to the GDS, with the ECO, a full route after
-it and threshold swaps. Its sign-off run ends SIGNOFF OPEN: 25 checks pass, and the rtl
-check, one hold endpoint at -0.35 ps and the clock pin slew at TT are open. Those three and
+The block is not signed off. Run F9 (runs/closure_3.rst) is the last full layout and the
+first of main's synthesis: synthesis to detailed route with the flow of commit aaaee59,
+and the ECO, the full route after it, the threshold swaps, GDS and views with commit
+c1cd2be (make kept the earlier stages by their input hashes). Its recorded sign-off run
+(commit daf2d12, runs/signoff.csv) ends SIGNOFF OPEN: setup, hold, the rtl check,
+equivalence, the gate-level bench, DRC, LVS, IR and the goals pass, and two slew misses
+are open, the clock pin slew at TT on 4 pins and the slew at FF on 15 pins. Those two and
 the project's own budgets for clock skew and starting utilization are in
 `signoff/pending` with their figures. The table gives each target against the measured
-figure, with the run and the commit that gave it. The layout commits are those of run F6 (3dfe7a4 for the tree, 2e3a1d9 for the ECO, 63268b8 for
-the full route, 6443b6f from the threshold swaps on, 3aa5acb for its views and pending
-list). Main has changed synthesis since (run X3), and that layout (run F9) has reached
-global route only.
+figure, with the run and the commit that gave it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Setup slack, `func`, SS, extracted | not negative | +0.07 ps (F4: -46.0 ps before its ECO) | F6, 6443b6f |
-| Setup slack, `func`, TT and FF | not negative | +125.0 and +183.9 ps | F6, 6443b6f |
-| Setup slack, `shift`, SS, TT and FF | not negative | +63.7, +252.4, +350.2 ps | F6, 6443b6f |
-| Hold slack, `func` and `shift` | not negative | -0.35 ps at SS on 1 of 28,413 endpoints (`scan_in[9]`), +8.9 ps at TT, +2.8 ps at FF | F6, 6443b6f |
-| Global-route overflow | zero | zero | F6, 3dfe7a4 |
-| Router violations after detailed route | none | 0 after 6 iterations, and 0 after the full route that follows the ECO | F6, 2e3a1d9 and 63268b8 |
-| DRC, kit deck | no class beyond a stock block's | pass, 72 of 360 windows | F6, 6443b6f |
-| LVS (metal traced to pins) | clean | clean | F6, 6443b6f |
-| Equivalence, synthesized to final netlist | equal | 13,577 of 13,577 registers and 143 outputs equal | F6, 6443b6f |
-| Equivalence, RTL to final netlist | equal | 479 of 13,450 registers differ, from state machine recoding and a ROM in synthesis; passes on the synthesized netlist of run X3 | F6, 6443b6f; X3, 4f92f02 |
-| Gate-level bench, final netlist | passes | 12 tests from 4 start states pass | F6, 6443b6f |
-| Crossings | every crossing listed and safe | pass | F6, 6443b6f |
-| Static IR drop per rail | at most 3% | 0.68% VDD (4.77 mV), 0.38% VSS (2.64 mV), estimate (runs/ir_report.rst) | F6, 6443b6f |
-| Power at the workload | reported | 61.4 mW, of which 38.0 mW in the SRAMs, estimate | F6, 6443b6f |
-| SLVT share | at most 32% | 9.2% | F6, 6443b6f |
-| Starting utilization | 46% | 48.4% at placement, 49.9% at the end | F6 (placement of F4, 823cefa) |
-| Clock skew, all sinks of a clock | 30 ps (own budget) | core_clk 57.9 ps SS, 45.3 ps FF; fab_clk 17.0, 14.0 ps | F6, 6443b6f (check of 3164ba1) |
-| Clock insertion delay | 420 ps (own budget) | 306.1 ps core_clk, 137.3 ps fab_clk, SS | F6, 6443b6f |
-| Clock pin slew at TT | at most 60 ps | 114.3 ps, 100 of 13,577 pins over, after the ECO's leaf step (F4: 82 ps, 63 pins) | F6, 2e3a1d9 |
-| Slew, capacitance, port buffers | within limits, a buffer at every port | pass | F6, 6443b6f |
-| Reserved M7 tracks | no shape within 48 nm | 0 of 141,081 M7 shapes in the GDS | F6, 6443b6f |
-| Placed standard cells | about 50,000, ceiling 100,000 | 84,277 at placement, 87,379 at the end; 1,497 hold buffers (F1: 7,244) | F6, 6443b6f |
-| SRAMs | six `fakeram_256x64` | six | F6, 6443b6f |
-| Outline | 1.6:1, die at most 34,265 um2 | 233.28 x 146.88 um die (34,264 um2, 1.588), 228.96 x 142.56 um core; goals pass | F6, 6443b6f |
-| Sustained samples per cycle per lane | at least 0.6375 (5.1 at 8 lanes) | 0.971 (7.765 at 8 lanes) | F6 sign-off bench, 6443b6f |
-| Peak 4x4 lane-cycles | at most 16 | 16 | F6 sign-off bench, 6443b6f |
-| Reconstruct-to-predict loop | at most 13 cycles | 10 to 11 for every 4x4 unit, 11 at the ports | L1, 8fcccb9; F6 sign-off bench |
+| Setup slack, `func`, SS, extracted | not negative | +0.4 ps (F6: +0.07 ps) | F9, c1cd2be |
+| Setup slack, `func`, TT and FF | not negative | +131.5 and +187.5 ps | F9, c1cd2be |
+| Setup slack, `shift`, SS, TT and FF | not negative | +39.5, +245.0, +347.4 ps | F9, c1cd2be |
+| Hold slack, `func` and `shift` | not negative | +19.8 ps at SS, +15.1 ps at TT, +7.6 ps at FF (F6: -0.35 ps at SS) | F9, c1cd2be |
+| Global-route overflow | zero | zero | F9, aaaee59 |
+| Router violations after detailed route | none | 0 after 8 iterations, and 0 after 8 in the full route that follows the ECO | F9, aaaee59 and c1cd2be |
+| DRC, kit deck | no class beyond a stock block's | pass | F9, c1cd2be |
+| LVS (metal traced to pins) | clean | clean | F9, c1cd2be |
+| Equivalence, synthesized to final netlist | equal | 13,570 of 13,570 registers and 143 outputs equal | F9, c1cd2be |
+| Equivalence, RTL to final netlist | equal | pass: 143 outputs and 13,124 of 13,456 registers proved; the other 332, behind the two `[[retimed]]` entries, rest on 64 random runs of 20,000 cycles with no difference | F9, c1cd2be |
+| Gate-level bench, synthesized and final netlists | passes | 12 tests from 4 start states pass on both | F9, c1cd2be |
+| Crossings | every crossing listed and safe | pass | F9, c1cd2be |
+| Static IR drop per rail | at most 3% | 0.68% VDD (4.74 mV), 0.39% VSS (2.75 mV), estimate (runs/ir_report.rst) | F9, c1cd2be |
+| Power at the workload | reported | 61.3 mW, estimate | F9, c1cd2be |
+| SLVT share | at most 32% | 9.0% | F9, c1cd2be |
+| Starting utilization | 46% | 48.2% at placement, 49.8% at the end | F9, aaaee59 |
+| Clock skew, all sinks of a clock | 30 ps (own budget) | core_clk 47.6 ps SS, 30.0 ps FF; fab_clk 19.7, 15.2 ps | F9, c1cd2be |
+| Clock insertion delay | 420 ps (own budget) | 291.1 ps core_clk, 140.4 ps fab_clk, SS | F9, c1cd2be |
+| Clock pin slew at TT | at most 60 ps | 63.6 ps, 4 of 13,570 pins over, on one leaf that the tree left at 75 ps at SS (F6: 114.3 ps, 100 pins) | F9, c1cd2be |
+| Slew at FF | at most 320 ps (Liberty) | 328.6 ps, 15 pins over, on two nets of 72 and 100 loads | F9, c1cd2be |
+| Capacitance, port buffers | within limits, a buffer at every port | pass | F9, c1cd2be |
+| Reserved M7 tracks | no shape within 48 nm | 0 of 141,111 M7 shapes in the GDS | F9, c1cd2be |
+| Placed standard cells | about 50,000, ceiling 100,000 | 83,816 at placement, 87,310 at the end; 1,774 hold buffers (F1: 7,244) | F9, c1cd2be |
+| SRAMs | six `fakeram_256x64` | six | F9, c1cd2be |
+| Outline | 1.6:1, die at most 34,265 um2 | 233.28 x 146.88 um die (34,264 um2, 1.588), 228.96 x 142.56 um core; goals pass | F9, c1cd2be |
+| Sustained samples per cycle per lane | at least 0.6375 (5.1 at 8 lanes) | 0.971 (7.765 at 8 lanes) | F9 sign-off bench, c1cd2be |
+| Peak 4x4 lane-cycles | at most 16 | 16 | F9 sign-off bench, c1cd2be |
+| Reconstruct-to-predict loop | at most 13 cycles | 10 to 11 for every 4x4 unit, 11 at the ports | L1, 8fcccb9; F9 sign-off bench |
 | Coverage, lines and branches | at least 90% | 99.89% and 99.78% | D4, fd20b21 |
-| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | D4, fd20b21; F6 sign-off, 6443b6f |
-| Scan shift through every chain | passes | 20 chains, 13,573 flops, final netlist | F6, 6443b6f |
-| Four-state simulation after reset | no unknown control output | passes, no unknown control output up to 907.8 ns | F6, 6443b6f |
+| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | D4, fd20b21; F9 sign-off, c1cd2be |
+| Scan shift through every chain | passes | 20 chains, 13,566 flops, final netlist | F9, c1cd2be |
+| Four-state simulation after reset | no unknown control output | passes, no unknown control output up to 907.8 ns | F9, c1cd2be |
 
 ## RTL freeze
 
@@ -69,49 +70,53 @@ gates on its last stage), the setup paths of F1 (register copies in the predicto
 the reference builder), the review of the tile-scan order (CTU order packets), and two
 directed tests (the fabric's answer count, the dropped-fill edge). Synthesis now keeps
 each reset gate apart from the next-state logic, so the four-state run passes. Together
-these added about 9,000 cells, which is why the starting utilization is 48.4%.
+these added about 9,000 cells, which is why the starting utilization is 48.2% (run F9).
 
 ## Status
 
 Closed, each with its run or test:
-- Setup at SS, TT and FF in both modes (run F6). The ECO resizes the clock leaves of the
-  worst paths, since most of their slack was skew between two leaves, then sizes and swaps
-  cells. A full route follows it, and threshold swaps close what that route changed
-  (runs/closure_2.rst).
-- Equivalence, the gate-level bench, power and IR drop on the final netlist (run F6). The
-  chain-order fault of run F4 is gone.
+- Setup and hold at SS, TT and FF in both modes (run F9). The ECO resizes the clock leaves
+  of the worst paths, then sizes and swaps cells and repairs hold with a 10 ps margin; a
+  full route follows it, and threshold swaps close what that route changed
+  (runs/closure_2.rst, runs/closure_3.rst). The hold miss of run F6 at `scan_in[9]` is
+  gone (+19.8 ps at SS).
+- The rtl check on the final netlist (run F9): synthesis keeps state machines as written
+  (`-nofsm`), and two `[[retimed]]` entries name the lane-constant bits
+  (runs/rtl_points_1.rst). 332 registers behind those entries rest on random simulation,
+  not on a proof.
+- Equivalence, the gate-level bench, power and IR drop on the final netlist (run F9).
 - Routing: 0 router violations without an iteration cap, DRC and LVS pass. The ECO's
-  incremental route stalled at 683 violations, so a full route from the global routes now
-  follows every ECO that left one (runs/closure_2.rst).
-- Hold: chains visit their flops leaf by leaf after the tree, and 1,497 hold buffers serve
-  where F1 needed 7,244 (runs/cts_leaves_1.rst, runs/closure_2.rst).
-- Resets, ports, electrical limits, crossings and constraints (runs F4 and F6).
+  incremental route stalled in runs F6 and F9, so the ECO now ends at the global route of
+  its changed nets and the full route from the global routes follows it (commit 892704c,
+  runs/closure_3.rst).
+- Hold buffers: chains visit their flops leaf by leaf after the tree, and 1,774 hold
+  buffers serve where F1 needed 7,244 (runs/cts_leaves_1.rst, runs/closure_3.rst).
+- Resets, ports, capacitance, crossings and constraints (runs F4, F6 and F9).
 - Tile-scan order, the listed protocol weaknesses and the Murphi counterexamples, each
   with a directed test (runs/directed_tests_1.rst). Mutants 30 of 30 and 20 of 20.
-- Hand-off: views from run F6 in `views/`, which the sign-off run compares with the ones
-  it builds (rebuilt passes), the LEF and Liberty checks, the IR report
-  (runs/ir_report.rst), the loop-latency report (runs/loop_latency_1.rst) and the
-  integration notes (doc/integration.rst).
+- Hand-off: views from run F9 in `views/`, which the sign-off run compares with the ones
+  it builds, the LEF and Liberty checks (pass on F9), the IR report (runs/ir_report.rst,
+  run F9), the loop-latency report (runs/loop_latency_1.rst) and the integration notes
+  (doc/integration.rst).
 
 Open, each in `signoff/pending` with its figure:
-- Hold: -0.35 ps at SS on one endpoint, from `scan_in[9]` to the first flop of its chain,
-  which hangs on one of the latest leaves. The full route after the ECO changed that path
-  after the hold repair. The ECO's hold repair now takes a 10 ps margin to cover that
-  change, which no full layout has run yet.
-- Clock pin slew at TT: 114.3 ps on 100 pins. The ECO's leaf step made 16 clock gates three
-  sizes weaker (15 of them ICGx4 to ICGx1) with no bound on their slew. The leaf step now
-  keeps each leaf's sink slew within 64 ps at SS, which on F6's routed database halves its
-  gain (setup -17.9 ps after it, against -14.2 ps), and no full layout has run it yet.
-- The rtl check: 479 registers, from state machine recoding, a ROM and tied-off bits in
-  synthesis (runs/rtl_points_1.rst). Main now synthesizes with `-nofsm`, and the check
-  passes on that synthesized netlist (run X3). Its layout (run F9) has reached global route,
-  with a setup TNS at SS of -2.44 ns there against -0.58 ns in F6.
-- Clock skew (57.9 ps against the own 30 ps), after five attempts recorded in
-  runs/cts_balance_1.rst, runs/cts_leaves_1.rst and runs/cts_leaves_2.rst. The spread lies
-  in the tree above the leaves.
-- Starting utilization of 48.4% against 46%, after the post-freeze RTL changes.
-- Release 1.0 is not made. It waits for a layout of main's synthesis, whose sign-off run
-  and figures the release commit must reproduce from a clean checkout.
+- Clock pin slew at TT: 63.6 ps on 4 pins of one leaf, `recon/_16564__leaf1`, an `ICGx5`
+  whose wire adds 22 ps at SS to its farthest flop; the tree left it at 75.3 ps at SS.
+- Slew at FF: 328.6 ps against 320 ps on 15 loads of two nets that one `BUFx10` each
+  drives to 72 and 100 loads; they read 301 ps after the detailed route, and threshold
+  swaps of their loads took them over.
+- Commit 7dc8374 changes the ECO for both: leaves over the 64 ps bound at SS get a
+  stronger driver, and the slew repair takes a 10% margin. On F9's routed database it
+  strengthened 64 leaves and buffered 6 nets with setup and hold still met after the
+  repair; the one leaf above came down to 69.8 ps at SS only, still over the bound. No full
+  layout has run it.
+- Clock skew (47.6 ps at SS against the own 30 ps; 30.0 ps at FF), after five attempts
+  recorded in runs/cts_balance_1.rst, runs/cts_leaves_1.rst and runs/cts_leaves_2.rst.
+  The spread lies in the tree above the leaves.
+- Starting utilization of 48.2% against 46%, after the post-freeze RTL changes.
+- Release 1.0 is not made. Run R1, the flow from a clean clone with 8 threads in every
+  stage, had reached its full route after the ECO; a run repeats exactly only with the
+  same thread count in every stage (runs/closure_3.rst), so the release will name it.
 
 ## Layout of the repository
 
