@@ -242,70 +242,14 @@ for {set pass 0} {$pass < 3} {incr pass} {
     break
   }
 }
-
-# Leaves whose sink slew at SS already exceeds the bound get a stronger
-# driver: one size up, or the SLVT twin of the largest size. In run F9 the
-# tree left recon/_16564__leaf1 (ICGx5, 16 flops) at 75.3 ps at SS, which
-# sign-off read as 63.6 ps at TT against 60 ps. A change is kept where the
-# slew falls and hold stays within the reach of the hold repair; the
-# resizer takes back what setup loses.
-set leaves_strengthened 0
-foreach inst [$block getInsts] {
-  set master_name [[$inst getMaster] getName]
-  if {[string match ICG* $master_name]} {
-    set kind ICG
-  } elseif {[regexp {_leaf_buffer[0-9]+$|_clock_buffer$|_split$} [$inst getName]]} {
-    set kind BUF
-  } else {
-    continue
-  }
-  set slew_before [leaf_slew $inst $kind]
-  if {$slew_before <= $leaf_slew_max} {
-    continue
-  }
-  set original [$inst getMaster]
-  set ladder   [dict get $leaf_ladders $kind]
-  set base     [regsub {_ASAP7_75t_[A-Z]+$} $master_name {}]
-  set suffix   [regsub {^.*(_ASAP7_75t_[A-Z]+)$} $master_name {\1}]
-  set position [lsearch -exact $ladder $base]
-  if {$position < 0} {
-    continue
-  }
-  if {$position + 1 < [llength $ladder]} {
-    set stronger [lindex $ladder $position+1]$suffix
-  } elseif {$suffix ne "_ASAP7_75t_SL"} {
-    set stronger ${base}_ASAP7_75t_SL
-  } else {
-    continue
-  }
-  lassign [skew_figures] wns tns hold
-  $inst swapMaster [[ord::get_db] findMaster $stronger]
-  set slew_after [leaf_slew $inst $kind]
-  lassign [skew_figures] new_wns new_tns new_hold
-  if {$slew_after < $slew_before && ($new_hold >= $hold_floor || $new_hold >= $hold)} {
-    incr leaves_strengthened
-    puts [format "leaf slew: %s %s to %s, %.1f to %.1f ps at SS" \
-      [$inst getName] $master_name $stronger $slew_before $slew_after]
-  } else {
-    $inst swapMaster $original
-  }
-}
-puts "leaf slew: $leaves_strengthened leaf drivers strengthened"
 timing_summary $summary leaves
 unset_case_analysis [get_ports scan_en]
 
 # Nets that the repair creates carry no parasitics until the next
 # extraction (EST-0027). The routed source of the estimator would give them
 # global-route values, but it stops repair_design here with RSZ-0074.
-#
-# The margin of 10% buffers the nets that end near a slew limit on the
-# routed parasitics. In run F9 a net of 72 loads (predict/net12868, one
-# BUFx10 over 35 by 20 um) read 301 ps at FF against 320 ps after the
-# detailed route, and the threshold swaps of its loads, whose SLVT pins
-# load it more, took it to 328.6 ps at sign-off. The full route after the
-# ECO routes the new nets with the rest.
 set count_start [llength [$block getInsts]]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design
 set count_design [llength [$block getInsts]]
 
 # Setup is repaired by sizing and threshold swaps alone, so that the nets
