@@ -103,7 +103,7 @@ covers a finding exists and passes now, or comes with the layout pass.
        The edge filters share the lanes' weighted sum in PI.
      - Layout pass: placement timing at SS (runs P1 to P5), then sign-off setup and hold on
        the routed layout
-     - Run F1: setup at SS misses by 54.9 ps, open
+     - Run R1: setup and hold met at SS, TT and FF in both modes (+0.23 ps at SS; F1 missed by 54.9 ps)
    * - DR-8
      - Medium
      - Ready flops with a synchronous clear still showed 1 in the first cycle of a reset,
@@ -117,7 +117,7 @@ covers a finding exists and passes now, or comes with the layout pass.
        outputs judged 1 ps after every fall of a pin. Layout pass:
        sign-off gate-level runs from random starts. Four-state simulation of the netlist
        (``make xprop``)
-     - Now: bench, four-state run on the frozen RTL, gate-level runs in run F1 (24 of 24)
+     - Now: bench, four-state run of the final netlist and gate-level runs in run R1 (24 of 24)
    * - DR-9
      - Medium
      - Three unit commands for a disabled stream filled its queue and blocked the command
@@ -143,7 +143,7 @@ covers a finding exists and passes now, or comes with the layout pass.
        over the SRAM band, wider M8 and M9 straps there, and the pairs spread if needed.
      - Layout pass: IR drop on the first floorplan (run IR1), then sign-off static IR drop
        on the routed layout
-     - Run F1: 0.57% on VDD and 0.65% on VSS, an estimate
+     - Run R1: 0.68% on VDD and 0.40% on VSS, an estimate
    * - DR-12
      - Medium
      - The loop was stated as 9 and 10 cycles. Two reads from one SRAM make it 11, and a
@@ -174,7 +174,7 @@ covers a finding exists and passes now, or comes with the layout pass.
        paths, the clock tree and repair add about 5,000, so 8 lanes place about 54,500.
      - Placed cells are budgeted. The lane rule that followed was replaced by R2-3.
      - Layout pass: cell counts of synthesis and placement, recorded for runs P1 to P5
-     - Run F1: 84,429 cells after the tree and repair, above the budget, open
+     - Run R1: 83,816 cells at placement and 87,295 at the end, within the ceiling of 100,000 and above the 50,000 of the plan
 
 The review also found the following sound: the column-indexed above window and the
 row-group left store with its corner sample, for every size, component and CTU boundary,
@@ -232,7 +232,7 @@ the plan, and each is given in the following table with its fix and cover.
        lanes.
      - ``test=peak4x4``: 16 streams of 4x4 units, figures ``cycles_per_4x4`` and ``lanes``.
        Layout pass: placed cell counts in runs
-     - Now. Run F1 placed 84,429 cells after the tree and repair
+     - Now. Run R1 placed 83,816 cells, 87,295 at the end
    * - R2-4
      - High
      - ``swi_ready`` was gated by the core reset, which is asynchronous to ``fab_clk``. The
@@ -244,8 +244,8 @@ the plan, and each is given in the following table with its fix and cover.
        ``swi_ready`` is low.
      - ``test=reset`` with ``reset=core``: a core reset at every word of a fill. Layout
        pass: sign-off crossing check on the final netlist
-     - Bench now. Crossings in run F1 fail on the reset synchronizer and the raw reset
-       paths, open
+     - Bench now. Sign-off crossings pass in run R1 (F1 failed on the reset synchronizer
+       and the raw reset paths, fixed under F-2 and F-3)
    * - R2-5
      - High
      - After a core reset or a disable, the fabric answered the old fill requests in
@@ -383,7 +383,8 @@ packet, a packet outside the picture, and the command bandwidth of the packets.
 
 The routed layout of run F1 and its sign-off run were reviewed against the plan. Its six
 findings are given in the following table with their fixes. The last column names the run
-whose figures show the state of each, which is run F9 for the layout.
+whose figures show the state of each, which is run R1, the run of release 1.0, for the
+layout.
 
 .. list-table::
    :header-rows: 1
@@ -405,7 +406,7 @@ whose figures show the state of each, which is run F9 for the layout.
        leaf by leaf (runs/cts_leaves_1.rst). The leaf spread itself narrowed little.
      - Hold buffers and hold slack in the runs table, the own clock tree check (skew) and
        the scan shift simulation of the final netlist
-     - Run F9: 1,774 hold buffers in all against 7,244, sign-off hold met (+7.6 ps at FF), skew 47.6 ps at SS against the own 30 ps, clock pin slew at TT 63.6 ps on 4 pins of one leaf (open)
+     - Run R1: 1,666 hold buffers in all against 7,244, sign-off hold met (+6.1 ps at FF), clock pin slew at TT 57.8 ps (at most 60), core_clk skew 48.8 ps at SS against the own 30 ps (open)
    * - F-2
      - High
      - The raw reset pins gated the port readys, so ``core_rst_n`` reached port registers'
@@ -416,7 +417,7 @@ whose figures show the state of each, which is run F9 for the layout.
        path from a reset pin reaches an output in either mode.
      - Sign-off crossings and slack; ``test=reset`` judges the port outputs 1 ps after
        every fall of a pin
-     - Run F9: crossings pass, shift output setup passes
+     - Run R1: crossings pass, shift output setup passes
    * - F-3
      - High
      - The core reset synchronizer's first stage fed six second stages.
@@ -425,7 +426,7 @@ whose figures show the state of each, which is run F9 for the layout.
        edge.
      - Sign-off crossings; reset tests at the minimum length; ``make formal`` (both reset
        outputs low while the pin is low)
-     - Run F9: crossings pass; proofs now
+     - Run R1: crossings pass; proofs now
    * - F-4
      - High
      - Clock nets on M4 and above left Rect Only and M4 and M5 width and bend errors at
@@ -435,7 +436,7 @@ whose figures show the state of each, which is run F9 for the layout.
        M5.W.3), and the clock rule doubled the width. The rule now doubles the spacing at
        minimum width, and the router runs without an iteration cap.
      - Router violations, sign-off routing, DRC and LVS
-     - Run F9: 0 router violations after 8 iterations, and again after the full route that follows the ECO; routing, LVS and DRC pass
+     - Run R1: 0 router violations after 6 iterations, and again after the full route that follows the ECO; routing, LVS and DRC pass
    * - F-5
      - Medium
      - The worst setup path (-54.9 ps) in each predictor lane was an index register driving
@@ -446,7 +447,7 @@ whose figures show the state of each, which is run F9 for the layout.
        on the routed database, and threshold swaps follow the full route after it
        (runs/closure_2.rst, runs/closure_3.rst).
      - Slack at SS, TT and FF in both modes
-     - Run F9: setup met at SS, TT and FF in both modes (+0.4 ps at SS)
+     - Run R1: setup met at SS, TT and FF in both modes (+0.23 ps at SS)
    * - F-6
      - Medium
      - The own utilization check held the final figure after the tree and repair to the 46%
@@ -454,4 +455,4 @@ whose figures show the state of each, which is run F9 for the layout.
      - The check holds the utilization at the legal placement to 46% and reports the final
        figure beside it.
      - Own utilization check
-     - Now; run F9 measures 48.2% at placement and 49.8% at the end (open)
+     - Now; run R1 measures 48.2% at placement and 49.8% at the end (open)

@@ -41,7 +41,8 @@ Chroma units of 4:2:0 end at 16x16, so there is no 32x32 chroma unit to measure.
 The loop of every size and component is given in the following table. The specified range
 is the table of the IPR Specification, section 12. The bound of 13 cycles applies to the
 4x4 units, which bind. Every figure comes from ``make loop-report`` with
-``+test=loop +seed=1`` on commit 8fcccb9.
+``+test=loop +seed=1`` on commit 8fcccb9. The same command on the RTL and bench of release 1.0
+(commit b3f3a97, whose RTL is that of 8fcccb9) gave the same table, line for line.
 
 ======  =========  =====  ===============  ==========  =======  ======
 Size    Component  Units  Loop (cycles)    Specified   Bound    Result

@@ -52,7 +52,7 @@ F6     sign-off        6443b6f     +0.07     0.0        -0.35     0         0   
 F7     clock tree      3dfe7a4+    n/a       n/a        n/a       n/a       n/a      n/a     n/a         cts_leaves_2.rst
 F8     clock tree      3dfe7a4+    n/a       n/a        n/a       n/a       n/a      n/a     n/a         cts_leaves_2.rst
 F9     sign-off        c1cd2be     +0.4      0.0        +7.6      0         0        87310   11,914      closure_3.rst
-R1     full route      892704c     n/a       n/a        n/a       0         not run  n/a     n/a         closure_3.rst
+R1     sign-off        b3f3a97     +0.23     0.0        +6.1      0         0        87295   11,912      closure_4.rst
 =====  ==============  ==========  ========  =========  ========  ========  =======  ======  ==========  ==========================
 
 A commit with a plus sign means the working tree after that commit, with changes that a
@@ -72,5 +72,6 @@ closure_2.rst. Runs F7 and F8 tried tree stages that were not committed. Run F9 
 synthesis of run X3 through global route with the flow of aaaee59 (closure_2.rst), and
 from the ECO on with the commit given, later commits adding only its views and open
 items. Run R1 is the flow from a clean clone with 8 threads in every stage, up to detailed
-route at c1cd2be and from the ECO on at 892704c; it had not finished its full route after
-the ECO when this table was written.
+route at c1cd2be and from the ECO on at 892704c, whose flow commit b3f3a97 holds with R1's
+views and open items; its recorded and release sign-off runs at b3f3a97 pass. It is the
+run of release 1.0.
