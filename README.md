@@ -18,7 +18,10 @@ edge, standard cells in grey, wires from M2 (dark blue) to M7 (white), pins in r
 Release 1.0 is the layout of run R1 (runs/closure_4.rst). The sign-off command gives
 SIGNOFF PASS on it, in the recorded run (`runs/signoff.csv`) and in the `--release` run
 at commit b3f3a97, and so does every own check except two of the project's own budgets,
-which stay open below. The hand-off views in `views/` are R1's. `make signoff THREADS=8`
+which stay open below. Against those two own targets the block is not signed off: the
+core_clk skew of 30 ps, missed after six attempts on the tree, and the starting
+utilization of 46%, which the fixed outline cannot regain after the RTL changes that
+followed the freeze. The hand-off views in `views/` are R1's. `make signoff THREADS=8`
 from a clean checkout of the release commit runs the flow of run R1 and its sign-off;
 the thread count is part of the run, since the legalization inside scan stitching
 depends on it (runs/closure_3.rst, section 5). Run R1 itself ran in two steps at two
@@ -114,9 +117,12 @@ Closed, each with its run or test:
 
 Open, each in `signoff/pending` with its figure; neither is a limit of the sign-off
 command, and both are the project's own targets:
-- Clock skew: core_clk 48.8 ps at SS and 30.9 ps at FF against the own 30 ps, after five
+- Clock skew: core_clk 48.8 ps at SS and 30.9 ps at FF against the own 30 ps, after six
   attempts on the tree (runs/cts_balance_1.rst, runs/cts_leaves_1.rst,
-  runs/cts_leaves_2.rst). The spread lies in the tree above the leaves. Setup and hold
+  runs/cts_leaves_2.rst). The tree builder spreads the leaf drivers' inputs by about
+  38 ps before the leaves add their own 30 to 73 ps; delaying the early leaves brought the
+  spread to 22 ps but cost hold buffers and setup slack, and sizing, splitting or
+  bounding the late leaves did not narrow it. Setup and hold
   are signed off with the propagated clocks of the real tree, so the skew costs slack
   that the closure has already paid, not a failure.
 - Starting utilization: 48.2% at placement against 46%, after the post-freeze RTL changes
