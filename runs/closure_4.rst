@@ -188,8 +188,9 @@ report are drawn from this run's final database and recorded sign-off output.
   route. Whether ``make signoff THREADS=8`` from a clean checkout in one step gives the
   same figures is the purpose of run R2, which the runs table gives when it has ended.
 - Commit 7dc8374 (stronger leaves over the slew bound, a slew margin in the ECO's repair)
-  is not in the release flow: it changed the ECO after run R1 had passed it, and a
-  release must repeat the run that it names. It ran on run F9's routed database only, and
-  the clock pin slew and FF slew margins of R1 (2.2 and 1.4 ps) are held by no step of the
-  flow.
+  is not in the release flow: run R1 had run the ECO of commit 892704c before it, and a
+  release must repeat the run that it names, so commit b3f3a97 puts that ECO back. Run
+  F10 ran 7dc8374 from run F9's routed database to sign-off (Run F10 record): the FF
+  slew fell to 297.1 ps and one clock pin stayed 0.1 ps over at TT. The clock pin slew
+  and FF slew margins of R1 (2.2 and 1.4 ps) are held by no step of the release flow.
 - The own clock skew budget was not worked on again in this run.

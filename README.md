@@ -131,9 +131,12 @@ command, and both are the project's own targets:
 
 Margins that no step of the flow holds: setup at SS +0.23 ps, hold at FF +6.1 ps, the
 clock pin slew at TT 2.2 ps under its bound and the slew at FF 1.4 ps under its bound. A
-run with other threads or another commit of the flow can miss them; commit 7dc8374
+run with other threads or another commit of the flow can miss them. Commit 7dc8374
 (stronger leaves over the slew bound, a slew margin in the ECO) was taken out of the
-release flow so that the release repeats run R1, and ran on run F9's database only.
+release flow so that the release repeats run R1. Run F10 ran it from run F9's routed
+database to sign-off (runs/eco_slew_1.rst): the slew at FF fell to 297.1 ps, but one
+clock pin stayed at 60.1 ps at TT, on a leaf whose wire alone adds 22 ps, which only a
+split in the tree stage can cure.
 
 ## Layout of the repository
 
