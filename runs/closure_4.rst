@@ -85,7 +85,7 @@ at FF in the full route and stayed positive.
 4. Sign-off
 ===========
 
-The sign-off command ran three times on R1's final database. The first run, at commit
+The sign-off command ran four times on R1's final database. The first run, at commit
 892704c with 10 threads and the views and open items of run F9 committed, passed every
 layout check and failed only on the views (rebuilt), the pending rows of run F9 that had
 nothing left under them, and the recorded figures. Commit b3f3a97 then committed R1's
@@ -99,7 +99,11 @@ recorded ones and ended::
 
   SIGNOFF PASS ipr: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
-Lock was not applicable in both, because the run's clone had no lock beside it to compare
+A fourth run, with ``--release`` and 6 threads from a clean checkout of the release commit
+00c66b1 (R1's documents and records on the flow of b3f3a97) on the same database, gave the
+same line (``runs/r1/signoff_release_00c66b1_summary.txt``).
+
+Lock was not applicable in these runs, because the run's clone had no lock beside it to compare
 with; the lock check passes in the repository's own checkout. The results of the
 recorded run by check are given in the following table (``runs/r1/signoff_summary.txt``).
 

@@ -17,8 +17,8 @@ edge, standard cells in grey, wires from M2 (dark blue) to M7 (white), pins in r
 
 Release 1.0 is commit 00c66b1, tagged `v1.0`, and the layout of run R1
 (runs/closure_4.rst). Commits after it change only the README and `runs/`. The sign-off command gives
-SIGNOFF PASS on it, in the recorded run (`runs/signoff.csv`) and in the `--release` run
-at commit b3f3a97, and so does every own check except two of the project's own budgets,
+SIGNOFF PASS on it, in the recorded run (`runs/signoff.csv`) and in the `--release` runs
+at commit b3f3a97 and at the release commit, and so does every own check except two of the project's own budgets,
 which stay open below. Against those two own targets the block is not signed off: the
 core_clk skew of 30 ps, missed after six attempts on the tree, and the starting
 utilization of 46%, which the fixed outline cannot regain after the RTL changes that
