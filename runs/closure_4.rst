@@ -170,7 +170,33 @@ clusters and on the tree balance) and the utilization at placement (the post-fre
 changes added about 9,000 cells to a netlist placed in the frozen outline). Neither is a
 limit of the sign-off command, so its verdict does not rest on them.
 
-6. Excerpts
+6. Run R2: the release flow in one step
+=======================================
+
+Run R2 is ``make signoff THREADS=8`` in one step from a clean clone at commit b3f3a97 into
+an empty build folder, sharing the machine only with shorter jobs (two CI runs and the
+sign-off runs of F10 and of the release commit). The release commit 00c66b1 differs from b3f3a97 only in ``runs/``,
+``doc/``, the README and the reason text of one row of ``signoff/pending``, so R2 runs
+the release flow. Its flow stages took 13,054 s (``runs/r2/runtimes.txt``), 5,099 s in
+the detailed route and 5,075 s in the full route after the ECO, and the whole target
+14,949 s, about 4.2 hours, with the sign-off and the own checks.
+
+Every database of R2, from synthesis to fill, is byte for byte that of R1, and so are
+the final DEF, the netlists, the LEF and the three Liberty models. The GDS differs from
+R1's in 1,050 bytes, all of them in the date fields of its 175 library and structure
+headers, and the SPEF in its ``*DATE`` line. R2's sign-off run ended::
+
+  SIGNOFF PASS ipr: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+with a figures line equal to R1's, character for character
+(``runs/r2/signoff_summary.txt``). The scan shift, the four-state run and the views
+checks give R1's lines (``runs/r2/scan_shift.txt``, ``xprop.txt``, ``views_check.txt``),
+and the own checks give R1's figures, with the same two fails of the own budgets
+(``runs/r2/own_checks.txt``). ``make signoff`` therefore ends with ``make signoff: a part
+failed`` and exit status 2: the target fails while any own check fails, and those two
+fail in every run.
+
+7. Excerpts
 ===========
 
 The folder ``runs/r1`` holds copies of the run's own reports, unchanged, as the stages
@@ -182,15 +208,15 @@ router's ``Number of violations`` lines of the stage logs
 times (``runtimes.txt``). ``own_checks.txt``, ``views_check.txt``, ``scan_shift.txt`` and
 ``xprop.txt`` are the result lines of make own-checks, views-check, scan-shift and xprop;
 ``signoff_summary.txt`` and ``signoff_release_summary.txt`` are the result lines of the
-recorded and the release sign-off runs. The layout picture ``runs/layout.png`` and the IR
+recorded and the release sign-off runs. The folder ``runs/r2`` holds the same result
+lines of run R2 and its stage times. The layout picture ``runs/layout.png`` and the IR
 report are drawn from this run's final database and recorded sign-off output.
 
-7. What was not run
+8. What was not run
 ===================
 
-- Run R1 ran in two steps at two commits whose stage inputs are the same up to detailed
-  route. Whether ``make signoff THREADS=8`` from a clean checkout in one step gives the
-  same figures is the purpose of run R2, which the runs table gives when it has ended.
+- Run R2 repeats R1 at commit b3f3a97, not at the release commit itself; the two differ
+  in no file that the flow or the checks read, except the reason text of one open row.
 - Commit 7dc8374 (stronger leaves over the slew bound, a slew margin in the ECO's repair)
   is not in the release flow: run R1 had run the ECO of commit 892704c before it, and a
   release must repeat the run that it names, so commit b3f3a97 puts that ECO back. Run

@@ -53,6 +53,7 @@ F7     clock tree      3dfe7a4+    n/a       n/a        n/a       n/a       n/a 
 F8     clock tree      3dfe7a4+    n/a       n/a        n/a       n/a       n/a      n/a     n/a         cts_leaves_2.rst
 F9     sign-off        c1cd2be     +0.4      0.0        +7.6      0         0        87310   11,914      closure_3.rst
 R1     sign-off        b3f3a97     +0.23     0.0        +6.1      0         0        87295   11,912      closure_4.rst
+R2     sign-off        b3f3a97     +0.23     0.0        +6.1      0         0        87295   11,912      closure_4.rst
 F10    sign-off        1d0df08     +0.36     0.0        +7.1      0         0        87341   11,918      eco_slew_1.rst
 =====  ==============  ==========  ========  =========  ========  ========  =======  ======  ==========  ==========================
 
@@ -75,5 +76,6 @@ from the ECO on with the commit given, later commits adding only its views and o
 items. Run R1 is the flow from a clean clone with 8 threads in every stage, up to detailed
 route at c1cd2be and from the ECO on at 892704c, whose flow commit b3f3a97 holds with R1's
 views and open items; its recorded and release sign-off runs at b3f3a97 pass. It is the
-run of release 1.0. Run F10 took run F9's build folder from its routed database through the
+run of release 1.0. Run R2 is ``make signoff THREADS=8`` in one step from a clean clone
+at b3f3a97; its databases are R1's, byte for byte. Run F10 took run F9's build folder from its routed database through the
 ECO of commit 7dc8374 to sign-off; it is a trial of that ECO, not a release run.

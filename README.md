@@ -15,20 +15,26 @@ edge, standard cells in grey, wires from M2 (dark blue) to M7 (white), pins in r
 
 ## Release 1.0
 
-Release 1.0 is commit 00c66b1, tagged `v1.0`, and the layout of run R1
-(runs/closure_4.rst). Commits after it change only the README and `runs/`. The sign-off command gives
-SIGNOFF PASS on it, in the recorded run (`runs/signoff.csv`) and in the `--release` runs
-at commit b3f3a97 and at the release commit, and so does every own check except two of the project's own budgets,
-which stay open below. Against those two own targets the block is not signed off: the
-core_clk skew of 30 ps, missed after six attempts on the tree, and the starting
-utilization of 46%, which the fixed outline cannot regain after the RTL changes that
-followed the freeze. The hand-off views in `views/` are R1's. `make signoff THREADS=8`
-from a clean checkout of the release commit runs the flow of run R1 and its sign-off;
-the thread count is part of the run, since the legalization inside scan stitching
-depends on it (runs/closure_3.rst, section 5). Run R1 itself ran in two steps at two
-commits with the same stage inputs up to detailed route (runs/closure_4.rst, section 1);
-run R2 repeats it in one step from a clean checkout. Run R1's stages took about 5.4 hours
-with the machine shared (runs/r1/runtimes.txt), 4.4 of them in the two detailed routes.
+Release 1.0 is commit 00c66b1, tagged `v1.0`, with the layout of run R1
+(runs/closure_4.rst). Commits after it change only the README and `runs/`.
+
+- Sign-off: the sign-off command gives SIGNOFF PASS on R1's layout, in the recorded run
+  (`runs/signoff.csv`) and in the `--release` runs at commit b3f3a97 and at the release
+  commit.
+- Own checks: all pass except two of the project's own budgets, which stay open below.
+  Against those two own targets the block is not signed off: the core_clk skew of 30 ps,
+  missed after six attempts on the tree, and the starting utilization of 46%, which the
+  fixed outline cannot regain after the RTL changes that followed the freeze.
+- Views: the hand-off views in `views/` are R1's.
+- Reproduction: `make signoff THREADS=8` from a clean checkout of the release commit runs
+  the flow of run R1 and its sign-off. The thread count is part of the run, since the
+  legalization inside scan stitching depends on it (runs/closure_3.rst, section 5). Run
+  R1 itself ran in two steps at two commits with the same stage inputs up to detailed
+  route (runs/closure_4.rst, section 1); run R2, `make signoff THREADS=8` in one step from a clean
+  checkout of b3f3a97 (the release flow), gave R1's databases byte for byte, the same
+  sign-off figures and SIGNOFF PASS, in 4.2 hours, 2.8 of them in the two detailed routes
+  (runs/closure_4.rst, section 6). `make signoff` itself exits with a failure, since the
+  two own budgets below fail in every run.
 
 ## Targets and measured results
 
