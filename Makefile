@@ -81,6 +81,7 @@ ci-early: flow-ci
 # runs even after another failed, and the target fails at the end if any did.
 signoff:
 	$(MAKE) views
+	$(MAKE) --no-print-directory stage-sums
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \

@@ -83,9 +83,9 @@ set_input_delay  {*}$fabric_edge -min 0   [get_ports swo_ready]
 # Resets
 # ----------------------------------------------------------------------------
 
-# Both resets are asserted without a clock and released through a
-# synchronizer of their own domain, and they also gate the port readys
-# directly. Their paths are bounded in length instead of timed to a clock.
+# Each reset pin drives only the asynchronous clear and set of the two
+# flops of its own synchronizer, so the bound covers those pins alone. The
+# ports see the reset through the second stage, on its own clock.
 set_max_delay 840 -ignore_clock_latency -from [get_ports {core_rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
 

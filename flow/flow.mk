@@ -49,7 +49,7 @@ endef
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: synth floorplan pdn scan place-global place scan-stitch scan-shift cts route-global route-detail eco eco-route eco-vt fill gds report-final flow-final flow-ci check-floorplan ir-floorplan layout-png flow-clean
+.PHONY: stage-sums synth floorplan pdn scan place-global place scan-stitch scan-shift cts route-global route-detail eco eco-route eco-vt fill gds report-final flow-final flow-ci check-floorplan ir-floorplan layout-png flow-clean
 
 synth:
 	$(call flow_stage,synth,$(FLOW_BUILD)/1_synth.v,\
@@ -223,6 +223,17 @@ ir-floorplan: place
 
 layout-png: fill
 	$(OPENROAD) flow/layout_png.tcl
+
+# MD5 of every stage's output, for the run record, so that a rerun on
+# another machine shows the first stage at which it parts.
+STAGE_OUTPUTS := 1_synth.v 2_floorplan.odb 3_pdn.odb 4_scan.odb 5_global.odb 6_detail.odb \
+  6_1_stitch.odb 7_cts.odb 8_route_global.odb 9_route.odb 9_eco.odb 9_eco_route.odb 9_eco_vt.odb \
+  final/ipr.final.odb final/ipr.def final/ipr.final.v
+STAGE_SUMS    ?= $(FLOW_BUILD)/stage_sums.txt
+
+stage-sums:
+	@sums=$$(cd $(FLOW_BUILD) && md5sum $(STAGE_OUTPUTS)); status=$$?; \
+	echo "$$sums" > $(STAGE_SUMS); cat $(STAGE_SUMS); exit $$status
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

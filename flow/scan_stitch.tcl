@@ -304,8 +304,9 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 
+# No optimize_mirroring: its choice among equal wire lengths follows the
+# process's memory layout, so two machines part here (run M1).
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 global_connect
