@@ -305,7 +305,7 @@ estimate_parasitics -placement
 repair_design
 
 # No optimize_mirroring: its choice among equal wire lengths follows the
-# process's memory layout, so two machines part here (run M1).
+# process's memory layout, so two machines part here (run RP1).
 detailed_placement
 check_placement -verbose
 

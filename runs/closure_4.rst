@@ -165,7 +165,7 @@ Liberty models, SS, TT, FF    pass, within 3.0 ps of flat timing     10 ps
 
 Two of the project's own budgets fail, as in every full run before it, and stay in
 ``signoff/pending`` with these figures: the core_clk skew (the spread lies in the tree
-above the leaves, after the six attempts of runs P1, C2, C3, F6, F7 and F8 on the leaf
+above the leaves, after the six attempts of runs G1, C2, C3, F6, F7 and F8 on the leaf
 clusters and on the tree balance) and the utilization at placement (the post-freeze RTL
 changes added about 9,000 cells to a netlist placed in the frozen outline). Neither is a
 limit of the sign-off command, so its verdict does not rest on them.

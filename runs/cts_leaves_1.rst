@@ -3,13 +3,13 @@
 .. ============================================================================
 
 =============================================================
-Runs P1 and C3: clock leaves sized at SS, chains by leaf
+Runs G1 and C3: clock leaves sized at SS, chains by leaf
 =============================================================
 
 1. What was run
 ===============
 
-Run P1 took the frozen RTL (main at f362bc5) through synthesis, placement, scan stitching,
+Run G1 took the frozen RTL (main at f362bc5) through synthesis, placement, scan stitching,
 the clock tree stage and global route with the flow of commit 684c886, 6 to 8 threads. Its
 clock tree stage differs from run F1's in four points: leaf clusters of 16 flops instead of
 20, each leaf driver sized toward the median mean sink arrival of its clock, every scan
@@ -30,13 +30,13 @@ run C2 in runs/cts_balance_1.rst).
 3. Result
 =========
 
-With the chains in leaf order, 10,778 of the 12,366 hops of P1 join two flops of one leaf
+With the chains in leaf order, 10,778 of the 12,366 hops of G1 join two flops of one leaf
 and see no skew at all. The leaves are taken from late to early in steps of 10 ps, so a
 hop between leaves rarely ends on a later clock. The figures are given in the following
 table, at placement parasitics with the M5 clock wire estimate.
 
 ================================================  ===============  ===============  ===============
-Figure                                            F1 (1b31f40)     P1 (684c886)     F3 (385d590)
+Figure                                            F1 (1b31f40)     G1 (684c886)     F3 (385d590)
 ================================================  ===============  ===============  ===============
 Leaf drivers, core_clk                            not counted      781              801
 Hops inside one leaf                              not counted      10,778           10,985
@@ -48,7 +48,7 @@ Setup WNS at SS after repair                      +0.6 ps          -18.4 ps     
 Hold WNS at SS and FF after repair                +11.9, +5.7 ps   +19.4, +5.9 ps   +10.0, +6.6 ps
 ================================================  ===============  ===============  ===============
 
-The scan shift simulation passed on the tree of run P1 (20 chains, 12,386 flops), read in
+The scan shift simulation passed on the tree of run G1 (20 chains, 12,386 flops), read in
 the new order from ``scan_order.txt``.
 
 4. Leaf sizing and the tree builder
@@ -76,5 +76,5 @@ earliest and latest leaf remain at placement, twice the project's own skew budge
 5. What was not run
 ===================
 
-Runs P1 and C3 were not routed. The own clock tree check ran only on routed databases, so
+Runs G1 and C3 were not routed. The own clock tree check ran only on routed databases, so
 its figures for this tree come with the next full pass.

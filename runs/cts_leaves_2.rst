@@ -82,7 +82,7 @@ clock skew between two leaves of the predictor::
 4. What stays open
 ==================
 
-The project's skew budget of 30 ps is not met by sizing the leaves (P1), by delay ahead
+The project's skew budget of 30 ps is not met by sizing the leaves (G1), by delay ahead
 of early leaves (C2), by settings of the tree builder (C3), by leaves of bounded size
 (F6), by splitting late leaves (F7) or by leaves of bounded width (F8). The remaining spread lies in the tree above the
 leaves. The own clock tree check was not run at the tree or at global route.

@@ -41,7 +41,7 @@ D2     RTL             23cf77e     n/a       n/a        n/a       n/a       n/a 
 D3     RTL             baabf61     n/a       n/a        n/a       n/a       n/a      n/a     n/a         directed_tests_1.rst
 D4     RTL             fd20b21     n/a       n/a        n/a       n/a       n/a      n/a     n/a         directed_tests_1.rst
 L1     RTL             8fcccb9     n/a       n/a        n/a       n/a       n/a      n/a     n/a         loop_latency_1.rst
-P1     global route    684c886+    -21.3     -1.52      +2.4      0         not run  n/a     n/a         cts_leaves_1.rst
+G1     global route    684c886+    -21.3     -1.52      +2.4      0         not run  n/a     n/a         cts_leaves_1.rst
 C3     clock tree      684c886+    n/a       n/a        n/a       n/a       n/a      n/a     n/a         cts_leaves_1.rst
 F3     global route    385d590     -19.7     -0.49      +0.3      0         not run  n/a     n/a         closure_1.rst
 F4     sign-off        823cefa+    -46.0     -1.22      -9.7      0         0        87405   12,030      closure_1.rst
@@ -63,7 +63,7 @@ fill script of commit 3958800, and its cell count includes 7,244 hold buffers bu
 or tap cells. Run E1 started from the routed database of F1 and was stopped in its
 detailed route, so its slacks were never extracted. Run P5 used the
 flow scripts of commit 0fa8577. Run V1 built the views from the final database of run F1.
-Run P1 placed the frozen RTL with the flow of 684c886, before the RTL changes of the
+Run G1 placed the frozen RTL with the flow of 684c886, before the RTL changes of the
 closure. Run F3 was stopped in its detailed route, after its first pass, to give its cores
 to run F4. Run F4 was judged on its routed database before the ECO, whose route was
 stopped; its DRC column gives the router's count, and its netlist is wrong in three
