@@ -226,3 +226,30 @@ layout-png: fill
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# ----------------------------------------------------------------------------
+# Area by unit and cell class
+# ----------------------------------------------------------------------------
+
+# Reads the synthesized netlist and the legal placement that a run left, and
+# starts no stage. The inputs can point at another run's folder.
+AREA_NETLIST  ?= $(FLOW_BUILD)/1_synth.v
+AREA_PLACE_DB ?= $(FLOW_BUILD)/6_detail.odb
+AREA_REPORTS  ?= $(FLOW_BUILD)/reports
+
+.PHONY: area-report area-report-synth area-report-place
+
+area-report: area-report-synth area-report-place
+	@cat $(AREA_REPORTS)/area_synth.txt $(AREA_REPORTS)/area_place.txt
+
+area-report-synth:
+	@mkdir -p $(AREA_REPORTS)
+	AREA_STAGE=synth AREA_INPUT=$(AREA_NETLIST) AREA_REPORT=$(AREA_REPORTS)/area_synth.txt \
+	  $(OPENROAD) flow/area_report.tcl > $(AREA_REPORTS)/area_synth.log 2>&1 \
+	  || { tail -5 $(AREA_REPORTS)/area_synth.log; exit 1; }
+
+area-report-place:
+	@mkdir -p $(AREA_REPORTS)
+	AREA_STAGE=place AREA_INPUT=$(AREA_PLACE_DB) AREA_REPORT=$(AREA_REPORTS)/area_place.txt \
+	  $(OPENROAD) flow/area_report.tcl > $(AREA_REPORTS)/area_place.log 2>&1 \
+	  || { tail -5 $(AREA_REPORTS)/area_place.log; exit 1; }
