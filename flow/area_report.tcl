@@ -97,7 +97,7 @@ proc sinks {inst} {
 # ----------------------------------------------------------------------------
 
 set lanes 8
-set shared_bit [expr {1 << $lanes}]
+set common_bit [expr {1 << $lanes}]
 
 proc lane_of {name} {
   if {[regexp {^predict/g_lane\\?\[([0-9]+)\\?\]\.} $name -> lane]} {
@@ -168,7 +168,7 @@ while {[llength $frontier] > 0} {
 array set cone {}
 
 proc cone_lanes {inst} {
-  global cone shared_bit
+  global cone common_bit
   if {[info exists cone($inst)]} {
     if {$cone($inst) < 0} {
       error "area report: combinational loop through [$inst getName]"
@@ -179,10 +179,10 @@ proc cone_lanes {inst} {
   set mask 0
   foreach sink [sinks $inst] {
     if {$sink eq "port"} {
-      set mask [expr {$mask | $shared_bit}]
+      set mask [expr {$mask | $common_bit}]
     } elseif {[kind $sink] in {flop scan_flop macro}} {
       set lane [lane_of [$sink getName]]
-      set mask [expr {$mask | ($lane eq "" ? $shared_bit : 1 << $lane)}]
+      set mask [expr {$mask | ($lane eq "" ? $common_bit : 1 << $lane)}]
     } else {
       set mask [expr {$mask | [cone_lanes $sink]}]
     }
@@ -210,7 +210,7 @@ proc unit_of {inst} {
       }
     }
   }
-  return [expr {$lane eq "" ? "predict_shared" : "lane$lane"}]
+  return [expr {$lane eq "" ? "predict_common" : "lane$lane"}]
 }
 
 # ----------------------------------------------------------------------------
@@ -218,7 +218,7 @@ proc unit_of {inst} {
 # ----------------------------------------------------------------------------
 
 set units {sched ref_build lane0 lane1 lane2 lane3 lane4 lane5 lane6 lane7
-           predict_shared recon nbr_mem line_swap wrappers top}
+           predict_common recon nbr_mem line_swap wrappers top}
 set classes {flop scan_flop reset_gate select logic clock_gate buffer tie tap}
 
 array set area {}
@@ -251,7 +251,7 @@ foreach inst [$block getInsts] {
     }
   }
   set unit [unit_of $inst]
-  if {$unit eq "predict_shared" && [info exists cone($inst)] && ($cone($inst) & ($shared_bit - 1)) != 0} {
+  if {$unit eq "predict_common" && [info exists cone($inst)] && ($cone($inst) & ($common_bit - 1)) != 0} {
     set lane_reach_area [expr {$lane_reach_area + $size}]
     incr lane_reach_count
   }
@@ -266,7 +266,7 @@ foreach inst [$block getInsts] {
 array set unit_title {
   sched          {stream scheduler (sched/)}
   ref_build      {reference builder (ref_build/)}
-  predict_shared {predictor, shared rest}
+  predict_common {predictor, common rest}
   recon          {reconstruction (recon/)}
   nbr_mem        {neighbor memory (nbr_mem/)}
   line_swap      {line swap (line_swap/)}
@@ -318,7 +318,7 @@ set line [string repeat - 78]
 
 set out [open $report w]
 puts $out "Area report, $stage stage, $input"
-puts $out "Lane rule: an anonymous cell under predict/ is in lane k when every register, SRAM pin or port that its output reaches through logic is in g_lane\[k\], else in the shared rest"
+puts $out "Lane rule: an anonymous cell under predict/ is in lane k when every register, SRAM pin or port that its output reaches through logic is in g_lane\[k\], else in the common rest"
 puts $out "Reset gate rule: a logic cell of a unit with an input on a net that a reset synchronizer drives through buffers and inverters alone"
 puts $out "Multiplexer rule: AO, OA, AOI and OAI cells with two or more product terms of two or more inputs"
 puts $out "Areas are LEF footprints in um2. The [format %d $macro_count] SRAM macros ([format %.1f $macro_area] um2) are not in the totals."
@@ -340,7 +340,7 @@ foreach unit $units {
     [expr {100.0 * $unit_area / $total_area}]]
 }
 puts $out [format "%-44s %8d %11.1f %6.1f%%" total $total_count $total_area 100.0]
-puts $out [format "Of the shared rest, %d cells (%.1f um2) reach the registers of at least one lane." \
+puts $out [format "Of the common rest, %d cells (%.1f um2) reach the registers of at least one lane." \
   $lane_reach_count $lane_reach_area]
 puts $out ""
 

@@ -26,7 +26,7 @@ placement.
 The report's header gives its rules, wrapped here::
 
   Lane rule: an anonymous cell under predict/ is in lane k when every register, SRAM pin
-    or port that its output reaches through logic is in g_lane[k], else in the shared rest
+    or port that its output reaches through logic is in g_lane[k], else in the common rest
   Reset gate rule: a logic cell of a unit with an input on a net that a reset
     synchronizer drives through buffers and inverters alone
   Multiplexer rule: AO, OA, AOI and OAI cells with two or more product terms of two or
@@ -48,11 +48,12 @@ made a latch stopped it, and so did a missing placement::
 ====================================
 
 The synthesized standard-cell area of every unit at each commit is given in the following
-table, in um2. The lanes column is the sum of the eight lanes, and the rest column holds
-the reset synchronizers, the clock-gate wrappers and the top.
+table, in um2. The lanes column is the sum of the eight lanes, the common column is the
+rest of the predictor, and the rest column holds the reset synchronizers, the clock-gate
+wrappers and the top.
 
 ==========================  =======  =========  =======  ======  =======  =======  =========  ====  ========
-Commit                      sched    ref_build  lanes    shared  recon    nbr_mem  line_swap  rest  Total
+Commit                      sched    ref_build  lanes    common  recon    nbr_mem  line_swap  rest  Total
 ==========================  =======  =========  =======  ======  =======  =======  =========  ====  ========
 1dc3bff, frozen RTL         1,916.1  2,564.4    1,327.1  896.0   1,392.4  368.0    809.1      8.8   9,281.9
 08f4d6f, reset and ports    1,917.4  2,575.3    1,325.3  906.9   1,392.1  368.0    811.7      5.6   9,302.1
@@ -73,7 +74,7 @@ um2. The other column holds the neighbor memory, the synchronizers, the wrappers
 top. Rounding can leave 0.2 um2 between a row and its total.
 
 =======  =======  ======  =========  ======  ======  =====  =========  =====  ======
-Change   Parent   sched   ref_build  lanes   shared  recon  line_swap  other  Total
+Change   Parent   sched   ref_build  lanes   common  recon  line_swap  other  Total
 =======  =======  ======  =========  ======  ======  =====  =========  =====  ======
 08f4d6f  1dc3bff  +1.3    +10.9      -1.8    +10.9   -0.3   +2.6       -3.2   +20.2
 b5d19bf  1dc3bff  0.0     +77.4      +115.6  +15.9   0.0    0.0        0.0    +208.8
@@ -124,7 +125,7 @@ Unit                        Frozen   R1        Delta   F2        R1        Delta
 Stream scheduler            1,916.1  2,557.0   +640.9  2,190.4   2,859.7   +669.3
 Reference builder           2,564.4  2,666.2   +101.8  2,834.2   2,912.9   +78.7
 Predictor lanes 0 to 7      1,327.1  1,447.6   +120.5  1,402.3   1,524.2   +121.9
-Predictor, shared rest      896.0    916.1     +20.1   979.2     1,014.1   +34.9
+Predictor, common rest      896.0    916.1     +20.1   979.2     1,014.1   +34.9
 Reconstruction              1,392.4  1,418.8   +26.4   1,562.8   1,600.5   +37.7
 Neighbor memory             368.0    370.2     +2.2    400.9     403.1     +2.2
 Line swap                   809.1    815.8     +6.7    913.8     918.0     +4.2
@@ -134,7 +135,7 @@ Total                       9,281.9  10,197.3  +915.4  10,647.6  11,530.4  +882.
 ==========================  =======  ========  ======  ========  ========  ======
 
 Each lane grows by 9.7 to 22.3 um2 at placement, lane 4 is the largest in both (241.1 and
-254.2 um2), and the shared rest holds 3,133 cells (266.8 um2) in release 1.0 that reach
+254.2 um2), and the common rest holds 3,133 cells (266.8 um2) in release 1.0 that reach
 the registers of at least one lane. The area of each cell class is given in the
 following table, in um2.
 
@@ -161,7 +162,7 @@ The synthesized growth is split by unit and class in the following table, in um2
 other column holds the neighbor memory, the synchronizers, the wrappers and the top.
 
 ============  ======  =========  ======  ======  =====  =========  =====  ======
-Class         sched   ref_build  lanes   shared  recon  line_swap  other  Total
+Class         sched   ref_build  lanes   common  recon  line_swap  other  Total
 ============  ======  =========  ======  ======  =====  =========  =====  ======
 Flops         +255.8  +10.5      +84.6   -0.9    0.0    -5.8       -1.9   +342.2
 Reset gates   +0.5    +0.2       0.0     +0.1    +0.7   -4.0       -0.1   -2.6
