@@ -725,11 +725,7 @@ without a clock, so the synchronized reset is asserted as soon as the pin falls.
 released at the second edge of the domain's clock after the pin rises, or at the third
 when the pin rises within the resolution window of an edge. The second stage alone drives
 the reset of every unit in its domain, so all units of a domain leave reset at the same
-edge. Every functional flop has a synchronous reset or none. The kit's flops have no
-reset pin, so synthesis builds each synchronous reset or clear as a gate of its own, apart
-from the next-state logic, and the reset then also clears the flop in a four-state
-simulation. A gated flop with a reset sits behind a gate that is forced open while its
-domain is in reset (section 8), so the synchronous reset reaches every flop.
+edge.
 
 No port accepts a transfer while the logic behind it is in reset. The ready or valid
 output of each port is the AND of a flop of its own domain, which the synchronized reset
@@ -764,6 +760,103 @@ The neighbors on the ``cmd_``, ``res_`` and ``rec_`` ports must be reset with
 ``core_rst_n``, and the fabric's side of the line-swap ports with ``fab_rst_n``. A word in
 transfer on those ports when a reset asserts may be taken by one side and not the other,
 and only a reset of both sides keeps the framing.
+
+Every functional flop has a synchronous reset or none. A register has a reset when it
+holds a valid bit, a state, a pointer, a count, a credit, a ready, a sticky error or the
+configuration, or when its value after reset could be taken at a port, reported in a
+status field or used by a control decision before it is written. Data registers that are
+written before they are read have no reset. The kit's flops have no reset pin, so
+synthesis builds each synchronous reset or clear as a gate of its own, apart from the
+next-state logic, and the reset then also clears the flop in a four-state simulation. A
+gated flop with a reset sits behind a gate that is forced open while its domain is in
+reset (section 8), so the synchronous reset reaches every flop that has one.
+
+The registers with a reset are given in the following table. Each is cleared to zero,
+except ``active_bank``, ``expect_first`` and ``fab_need``, which are set, and the two
+``link_state`` registers, which start in the state that asks for the link (section 6.4).
+The row of scheduler windows covers ``ipr_window``, which the scheduler contains.
+
+=======================  ===========================================================  ======
+Unit                     Registers with a reset                                       Bits
+=======================  ===========================================================  ======
+Stream scheduler         Command port and decode (``cmd_ready_q``, ``pin_valid``,     486
+                         ``dec_valid``, ``start_held``), stream enables
+                         (``enabled``), geometry (``ctu64``, ``width_m1``,
+                         ``height_m1``), queue pointers and counts (``queue_read``,
+                         ``queue_write``, ``queue_count``), scoreboard (``busy``),
+                         sticky errors (``errors``), issue and status valid bits
+                         (``iss_valid_q``, ``st_valid_q``)
+Scheduler windows        Bank states (``bank_state``), ``active_bank``,               243
+                         ``started``, ``ctu_open``, ``order_given``,
+                         ``next_given``, ``start_seen``, ``previous_wait``,
+                         ``flush_state``, request unit valid bits (``stage_valid``,
+                         ``check_valid``, ``packet_valid``)
+Neighbor memory          Unit queue (``pending_valid``, ``active_valid``,             13
+                         ``active_started``), read and forward valid bits
+                         (``rd_valid``, ``rd_done``, ``rd_drain``, ``fw_valid``,
+                         ``fw_done``, ``drain_rdata_valid``)
+Reference builder        Slot counts (``unit_count``, ``long_count``,                 19
+                         ``fu_ready``), unit queue (``queue_write``,
+                         ``queue_read``, ``collect_read``, ``done_count``), RB1 and
+                         RB2 (``r1_valid``, ``r2_valid``, ``r1_age``, ``step``)
+Predictor                ``ps_valid``, ``pi_valid``, ``pb_valid``                     3
+Reconstruction           Residual port and FIFO (``port_valid``, ``expect_first``,    97
+                         ``write_ptr``, ``ready_q``, ``claim_zero``,
+                         ``claim_skip``, ``claim_ptr``, ``unclaimed``,
+                         ``res_ok_q``, ``read_zero``, ``read_drop``), output slots
+                         and credit (``hold_valid``, ``gap_done``, ``used``,
+                         ``credit_q``, ``st_ready_q``), write-back valid bits
+                         (``out_above_valid``, ``out_even_valid``,
+                         ``out_odd_valid``), ``rerr_valid``, and the valid bits,
+                         pointers and counts of the three ``ipr_fifo`` instances
+Line swap, core side     Link (``link_state``, ``hold_count``), drain engine          47
+                         (``writing_drain``, ``reads_left``, ``pushes_left``,
+                         ``read_index``, ``reads_pending``, ``drain_valid_q``),
+                         drain answers (``ack_age``, ``ack_write``, ``ack_read``,
+                         ``ack_count``), fill engine (``fill_state``,
+                         ``word_count``, ``check_wait``, ``fill_valid_q``,
+                         ``fill_stale_q``, ``length_error_valid``), binary write
+                         pointer of the outgoing FIFO
+Line swap, fabric side   Link (``link_state``, ``hold_count``, ``fab_need``,          128
+                         ``fab_ack``), output register flags (``out_valid_q``,
+                         ``out_last_q``, ``out_abort_q``, ``out_request_q``,
+                         ``out_drain_end_q``, ``out_orphan_q``, ``out_open``,
+                         ``open_drain``, ``abort_pending``), ``drained_count``,
+                         input side (``swi_ready_q``, ``word_valid``, ``in_open``,
+                         ``drop_mode``, ``fill_open``, ``fill_words``), stale fills
+                         (``awaited``, ``skip``, ``skip_busy``, ``done_pending``),
+                         binary write pointer of the incoming FIFO
+=======================  ===========================================================  ======
+
+The synchronizers of the link and of the stale-fill flags (19 bits) are not in the table.
+``ipr_sync`` clears them at their input, so they read zero after two edges (section 7.5).
+The Gray pointers of the FIFOs and the synchronizer of the drain count have no reset, and
+the link clears the values that they carry (section 6.4).
+
+Every other register holds data and has no reset. Each is qualified by a register with a
+reset (a valid bit, a count or a state) and is written before that register lets it be
+used. The value that it holds after reset therefore reaches no status field and no
+control decision, and reaches a data output only while that port's valid is low. The data
+registers that sit beside control state are given in the following table, with the
+registers that qualify them.
+
+=========================  ======================================  ==========================
+Content                    Registers                               Qualified by
+=========================  ======================================  ==========================
+Queued unit commands       ``queue_entry_n``, discard marks        ``queue_count``
+                           ``queue_live``
+Decoded command            ``dec_data``                            ``dec_valid``
+Issued unit                ``iss_unit_q``                          ``iss_valid_q``
+Status reply               ``st_data_q``                           ``st_valid_q``
+Window addresses           ``bank_address``, ``last``,             ``enabled``, ``started``,
+                           ``order_address``, ``next_address``     ``order_given``,
+                           (section 6.6)                           ``next_given``
+Kind of a residual error   ``rerr_early``, ``rerr_late``           ``rerr_valid``
+Last write-back of a unit  ``out_last``                            The three write-back
+                                                                   valid bits
+FIFO storage               Words, head and next registers of       Valid bits and pointers of
+                           every FIFO                              the same FIFO
+=========================  ======================================  ==========================
 
 7.2 Core reset alone
 --------------------
@@ -807,7 +900,7 @@ What each reset must clear within its own domain is given in the following table
 Step                                                        Edges           Time (ns)
 ==========================================================  ==============  ================
 Reset synchronizer output and port outputs low              None            0
-Flops reset, behind gates that the reset holds open         1               0.8 core,
+Registers with a reset cleared, behind gates held open      1               0.8 core,
                                                                             1.7 fabric
 Data synchronizers read zero, cleared at their input        2               1.7 core,
                                                                             3.3 fabric
@@ -822,7 +915,8 @@ until the other side has answered, so the handshake completes after the release 
 short the reset was. Its clear phases of 4 ``fab_clk`` and 8 ``core_clk`` cycles are longer
 than a two-flop synchronizer, so every FIFO pointer and its synchronized copy agree before
 either side runs, from any start state. The minimum length of 26.7 ns is eight times the
-3.3 ns needed, and it clears every flop from a random start state.
+3.3 ns needed, and it brings every register of section 7.1 that has a reset to its reset
+value from a random start state.
 
 8. Clocks
 =========
