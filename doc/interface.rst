@@ -309,6 +309,12 @@ Bits        Field              Meaning
 10:0        reserved           0
 ==========  =================  ===============================================================
 
+An enable loads the geometry fields and sets ``active_bank`` to 1, which it reads until
+the stream's first CTU start command of that enable issues and makes bank 0 active. A
+disable clears ``enabled`` and leaves ``ctu64``, ``width_m1``, ``height_m1``,
+``ctu_address`` and ``active_bank`` as they were, so a disabled stream reports the values
+of its last enable. Their values after a core reset are given in section 7.
+
 5. Line-swap ports
 ==================
 
@@ -456,10 +462,13 @@ second edge.
 
 The neighbors on the ``cmd_``, ``res_`` and ``rec_`` ports must be reset with ``core_rst_n``,
 and the fabric's side of the line-swap ports with ``fab_rst_n``. After a core reset every
-stream is disabled and must be configured again. After a fabric reset alone, decoding goes
-on: the windows being filled are requested again, with the addresses of their first
-requests and without waiting for a drain, and the drains being sent are sent again. A
-request written after ``fab_rst_n`` is asserted is lost as well, and new requests go out
-only after the link handshake that follows the reset (IPR Specification, section 6.4). A
-CTU start command that waits for its stream's request can therefore hold ``cmd_ready``
-low until then.
+stream is disabled and must be configured again. Until a stream is enabled, its status
+reply then holds ``sid``, ``active_bank`` as 1 and the error bits raised since the reset,
+and every other field is 0. The geometry of an enable before the reset is not kept.
+
+After a fabric reset alone, decoding goes on: the windows being filled are requested
+again, with the addresses of their first requests and without waiting for a drain, and the
+drains being sent are sent again. A request written after ``fab_rst_n`` is asserted is lost
+as well, and new requests go out only after the link handshake that follows the reset
+(IPR Specification, section 6.4). A CTU start command that waits for its stream's request
+can therefore hold ``cmd_ready`` low until then.

@@ -846,12 +846,14 @@ Content                    Registers                               Qualified by
 Queued unit commands       ``queue_entry_n``, discard marks        ``queue_count``
                            ``queue_live``
 Decoded command            ``dec_data``                            ``dec_valid``
+Stream of a waiting start  ``start_held_sid``                      ``start_held``
 Issued unit                ``iss_unit_q``                          ``iss_valid_q``
-Status reply               ``st_data_q``                           ``st_valid_q``
+Status reply               ``st_data_q``, ``st_sid_q``             ``st_valid_q``
 Window addresses           ``bank_address``, ``last``,             ``enabled``, ``started``,
                            ``order_address``, ``next_address``     ``order_given``,
                            (section 6.6)                           ``next_given``
-Kind of a residual error   ``rerr_early``, ``rerr_late``           ``rerr_valid``
+Residual error             ``rerr_sid``, ``rerr_early``,           ``rerr_valid``
+                           ``rerr_late``
 Last write-back of a unit  ``out_last``                            The three write-back
                                                                    valid bits
 FIFO storage               Words, head and next registers of       Valid bits and pointers of
