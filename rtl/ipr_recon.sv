@@ -265,13 +265,14 @@ module ipr_recon
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rerr_valid <= 1'b0;
-      rerr_early <= 1'b0;
-      rerr_late  <= 1'b0;
     end else begin
       rerr_valid <= beat_early || beat_late;
-      rerr_early <= beat_early;
-      rerr_late  <= beat_late;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    rerr_early <= beat_early;
+    rerr_late  <= beat_late;
   end
 
   always_ff @(posedge clk) begin

@@ -229,13 +229,15 @@ module ipr_recon_wb (
       out_above_valid <= 1'b0;
       out_even_valid  <= 1'b0;
       out_odd_valid   <= 1'b0;
-      out_last        <= 1'b0;
     end else begin
       out_above_valid <= beat_valid && above_valid;
       out_even_valid  <= beat_valid && even_valid;
       out_odd_valid   <= beat_valid && odd_valid;
-      out_last        <= beat_valid && beat_last;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    out_last <= beat_valid && beat_last;
   end
 
   always_ff @(posedge clk) begin

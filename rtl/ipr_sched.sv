@@ -501,9 +501,7 @@ module ipr_sched
 
       // A disable ends the life of every queued command
       always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          queue_live[2 * s + e] <= 1'b0;
-        end else if (write) begin
+        if (write) begin
           queue_live[2 * s + e] <= enabled[s];
         end else if (stop) begin
           queue_live[2 * s + e] <= 1'b0;
