@@ -56,6 +56,7 @@ include tests/xprop/xprop.mk
 include tests/formal/formal.mk
 include tests/loop/loop.mk
 include tests/ir/ir.mk
+include tests/status/status.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -63,7 +64,7 @@ include tests/ir/ir.mk
 
 CI_OUT := build/signoff-ci
 
-ci: ci-function flow-ci ci-early
+ci: ci-function status-test flow-ci ci-early
 
 ci-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/function
