@@ -91,7 +91,9 @@ The global route stage, run on R1's tree database with the added variable, gave 
 database (ff486efd). The clock tree stage of release 1.0 also calls
 ``optimize_mirroring``, after its last legalization. Without that call it was run twice
 with 4 threads on the stitched database of section 3, once with the added variable and
-once in ``env -i``, and both runs gave the same database (1cf7dc1e).
+once in ``env -i``, and both runs gave the same database (1cf7dc1e). The ECO stage of
+release 1.0, run with 4 threads on R1's routed database with the added variable and in
+``env -i``, gave R1's own ECO database (82c2a973), which R1 made with 8 threads.
 
 5. Fix
 ======
@@ -108,6 +110,6 @@ carries the sums and a rerun can show the first stage at which it parts.
 6. Not run
 ==========
 
-The detailed route, the ECO, its route and the threshold swaps were not run in a changed
-environment. Their own inputs differ as soon as the stitched database does, so the release
+The detailed route, the full route after the ECO and the threshold swaps were not run in a
+changed environment. Their own inputs differ as soon as the stitched database does, so the release
 run on another machine did not show whether they depend on the environment as well.
