@@ -456,3 +456,80 @@ layout.
        figure beside it.
      - Own utilization check
      - Now; run R1 measures 48.2% at placement and 49.8% at the end (open)
+
+5. Review of release 1.0
+========================
+
+Release 1.0 (run R1) and a clean-checkout run of it on another machine of the same kind
+were reviewed against the requirements. The seven findings are given in the following
+table with their fixes. The last column gives the state at the time of writing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 27 22 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Available
+   * - G-1
+     - High
+     - The changes after the RTL freeze raised the synthesized cell area from 9,282 um2
+       (run X1) to 10,197 um2 (run X3), so the fixed outline starts at 48.2% against the
+       specification's 46%.
+     - Account for the area by unit and class (``make area-report``, runs A1 and A2), and
+       recover it where it arose, with the function, the lanes, the outline and the bench
+       unchanged.
+     - Own utilization check at placement; area report by unit and class
+     - Runs A1 and A2 (runs/area_recovery_1.rst); recovery in progress
+   * - G-2
+     - Medium
+     - Release 1.0 closed at setup +0.23 ps at SS, hold +6.1 ps at FF, and the clock pin
+       slew at TT and the slew at FF 2.2 ps and 1.4 ps under their bounds. No stage held
+       these margins. The full route after the ECO moved setup by 45 ps, and one leaf's
+       wire alone added 22 ps of slew.
+     - Split long leaves in the tree stage, keep a slew margin through the ECO, and end
+       the ECO and the threshold swaps at a setup and hold margin of their own.
+     - Slack, clocks and electrical in the next release run
+     - Not yet run
+   * - G-3
+     - Medium
+     - The recorded and the release sign-off runs of release 1.0 compared no lock, because
+       the clone that ran them had no lock beside it.
+     - Make the release runs in a checkout where the lock is compared.
+     - Lock in the next release run
+     - Not yet run
+   * - G-4
+     - Low
+     - The README named release 1.0 by a tag that the repository does not carry, and said
+       that a clean checkout repeats it.
+     - Name each release by its commit, and state the other machine's result.
+     - README
+     - Now
+   * - G-5
+     - Low
+     - The functional SDC still said that the reset pins gate the port readys, which the
+       reset synchronizer change had removed.
+     - State what the reset pins' max delay covers now: the clear and set pins of their own
+       synchronizer.
+     - Sign-off sdc and exceptions
+     - Now
+   * - G-6
+     - Low
+     - Run name P1 stood for the first placement and for a later global-route run, and the
+       skew record cited it.
+     - The later run is G1, in the runs table, its records and the open-items row.
+     - Runs table
+     - Now
+   * - G-7
+     - High
+     - ``make signoff THREADS=8`` from a clean checkout of release 1.0 on another machine
+       ended SIGNOFF FAIL: setup -0.011 ps at SS on one endpoint, and Liberty views up to
+       3% off the committed ones. Its stages parted from R1's at the scan stitching.
+     - Remove ``optimize_mirroring``, whose result follows the process's memory layout
+       (run RP1), record each stage's MD5 in every release run, and close setup and hold
+       with a margin that the spread between runs cannot take.
+     - Clean-checkout sign-off of the release commit, with the stage sums in its record
+     - Run RP1 (runs/reproduction_1.rst); release run not yet made
