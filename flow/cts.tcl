@@ -672,8 +672,8 @@ timing_summary $summary setup
 repair_timing -hold -hold_margin 8 -max_buffer_percent 20
 set after_hold [llength [$block getInsts]]
 
+# optimize_mirroring varies with the process's memory layout, so only detailed_placement is run.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 timing_summary $summary hold
