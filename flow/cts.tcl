@@ -73,6 +73,15 @@ set_routing_layers -signal ${signal_layer_bottom}-${signal_layer_top} -clock M4-
 # than 18.
 set leaf_size        16
 set leaf_max         18
+
+# A leaf's wire is estimated as the spanning tree over its flops and its
+# driver at their centre. Its routed wire runs on M2 and M3, which placement
+# estimates do not see. In run R1 the ICGx5 leaves with more than 60 um of
+# it reached 57.8 ps clock pin slew at TT after route, and the shorter ones
+# at most 46 ps.
+set leaf_wire_max    60.0
+set wire_halvings    0
+
 set leaf_gate        [[ord::get_db] findMaster ICGx4_ASAP7_75t_$primary]
 set leaf_buffer      [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary]
 set sram_leaf_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_$primary]
@@ -137,17 +146,59 @@ proc cluster_pins {pins count} {
   return $clusters
 }
 
+# Manhattan spanning tree over the points and their centre, in um
+proc leaf_wire {group} {
+  global dbu
+  set xs [lmap point $group {lindex $point 0}]
+  set ys [lmap point $group {lindex $point 1}]
+  set nodes [list [list [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}] \
+    [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]]]
+  foreach x $xs y $ys {
+    lappend nodes [list $x $y]
+  }
+  set count    [llength $nodes]
+  set distance [lreplace [lrepeat $count -1] 0 0 0]
+  set joined   [lrepeat $count 0]
+  set total    0.0
+  for {set step 0} {$step < $count} {incr step} {
+    set next -1
+    for {set i 0} {$i < $count} {incr i} {
+      set reach [lindex $distance $i]
+      if {![lindex $joined $i] && $reach >= 0 && ($next < 0 || $reach < [lindex $distance $next])} {
+        set next $i
+      }
+    }
+    lset joined $next 1
+    set total [expr {$total + [lindex $distance $next]}]
+    lassign [lindex $nodes $next] x y
+    for {set i 0} {$i < $count} {incr i} {
+      if {[lindex $joined $i]} {
+        continue
+      }
+      lassign [lindex $nodes $i] other_x other_y
+      set length [expr {abs($x - $other_x) + abs($y - $other_y)}]
+      if {[lindex $distance $i] < 0 || $length < [lindex $distance $i]} {
+        lset distance $i $length
+      }
+    }
+  }
+  return [expr {$total / $dbu}]
+}
+
 # K-means leaves some clusters far above the leaf size (26 flops in run F4,
 # whose leaves then broke the 60 ps clock pin slew at TT and were the
-# latest of the tree). A group above leaf_max is halved across its longer
-# side until every part fits.
+# latest of the tree). A group above leaf_max flops or leaf_wire_max of
+# wire is halved across its longer side until every part fits.
 proc split_group {group} {
-  global leaf_max
+  global leaf_max leaf_wire_max wire_halvings
   if {[llength $group] == 0} {
     return {}
   }
   if {[llength $group] <= $leaf_max} {
-    return [list $group]
+    if {[leaf_wire $group] <= $leaf_wire_max} {
+      return [list $group]
+    }
+    incr wire_halvings
   }
   set xs [lsort -real [lmap point $group {lindex $point 0}]]
   set ys [lsort -real [lmap point $group {lindex $point 1}]]
@@ -266,7 +317,7 @@ foreach port {core_clk fab_clk} {
     incr leaves
   }
 }
-puts "clock leaves: [llength $gates] gates, $clones clones, $leaves buffers"
+puts "clock leaves: [llength $gates] gates, $clones clones, $leaves buffers, $wire_halvings halved for wire"
 global_connect
 detailed_placement
 
@@ -306,6 +357,12 @@ estimate_parasitics -placement
 # leaves get a stronger driver rather than early ones a delay, because
 # delay added below the shared tree is not taken back by path pessimism
 # removal (run C2).
+#
+# A driver is made weaker only while its sinks stay under leaf_slew_max at
+# SS, and a driver left over it goes up in size. In run R1 the short leaves
+# above 60 ps here ended at up to 55.8 ps at TT after route, and those under
+# it at 46.7 ps at most.
+set leaf_slew_max 60.0
 set ladders {
   BUF {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12}
   ICG {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
@@ -331,6 +388,14 @@ proc leaf_sinks {inst} {
     }
   }
   return $pins
+}
+
+proc leaf_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
 }
 
 proc leaf_arrival {pins} {
@@ -425,7 +490,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
       set master [[ord::get_db] findMaster [lindex $ladder $index]_ASAP7_75t_$primary]
       $inst swapMaster $master
       set gap [expr {abs([leaf_arrival $pins] - $target)}]
-      if {$gap < $best_gap - 1.0} {
+      if {$gap < $best_gap - 1.0 && ($step > 0 || [leaf_slew $pins] <= $leaf_slew_max)} {
         set best     $master
         set best_gap $gap
       }
@@ -441,6 +506,28 @@ for {set pass 0} {$pass < 6} {incr pass} {
   }
 }
 leaf_spread "leaf balance after [expr {[clock seconds] - $balance_start}] s"
+
+# Drivers over the slew bound
+set strengthened 0
+set worst_slew 0.0
+set worst_leaf {}
+dict for {inst pins} $leaves {
+  set ladder [dict get $ladders [leaf_kind $inst]]
+  while {[set slew [leaf_slew $pins]] > $leaf_slew_max} {
+    set position [lsearch -glob $ladder "[lindex [split [[$inst getMaster] getName] _] 0]"]
+    if {$position < 0 || $position + 1 >= [llength $ladder]} {
+      break
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$position + 1}]]_ASAP7_75t_$primary]
+    incr strengthened
+  }
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_leaf [$inst getName]
+  }
+}
+puts [format "leaf slew: %d steps up, worst sink slew at SS %.1f ps under %s" $strengthened $worst_slew $worst_leaf]
+leaf_spread "leaf slew bound"
 detailed_placement
 estimate_parasitics -placement
 
