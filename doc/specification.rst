@@ -690,19 +690,23 @@ State                       Bits            Content
 ==========================  ==============  =======================================================
 ``order_address``           16 x 16         ``next_address`` of the packet kept for the next start
 ``order_given``             16 x 1          The order entry holds a packet
-``next_address``            16 x 16         Address for the pending request, moved from the order
+``next_address_n``          16 x 16         Address for the pending request, moved from the order
                                             entry by a start command
 ``next_given``              16 x 1          The next entry holds a packet
 ``start_seen``              16 x 1          The start flag. A start command has been taken whose
                                             successor is not yet requested
 ``previous_wait``           16 x 1          The pending request was found to wait for the CTU
                                             before
-``bank_address``            16 x 2 x 16     CTU address of each bank, set at its request and kept
+``bank_address_n``          16 x 2 x 16     CTU address of each bank, set at its request and kept
                                             after its drain. It replaces the current address, and
                                             the last request's bank gives the raster successor
-``last``                    16 x 16         Last CTU address of the picture, as before
+``last_n``                  16 x 16         Last CTU address of the picture, as before
 Bank state code 7           None            Lost at a fabric reset, to be requested again
 ==========================  ==============  =======================================================
+
+The three tables marked ``_n`` hold their addresses inverted, because the kit's flops have
+only a QN output. They are read by stream through one-hot AND-OR selects, which then take
+the flop outputs without an inverter per bit.
 
 The request unit takes one stream at a time in three register stages. The first picks
 the packet (drains first, then requests with lost requests ahead of new ones, lowest

@@ -119,16 +119,21 @@ module ipr_window
   // the bank of the last request gives the raster successor of the next.
   // An enable loads the last address of the picture into bank 1, so that
   // CTU 0 follows it into bank 0.
+  //
+  // The address tables that are read by stream (bank_address_n, last_n and
+  // next_address_n) hold their values inverted. The kit's flops have only
+  // QN, so the one-hot reads then take the flop outputs without an
+  // inverter per bit.
   logic [15:0][1:0][2:0]  bank_state;
-  logic [15:0][1:0][15:0] bank_address;
+  logic [15:0][1:0][15:0] bank_address_n;
   logic [15:0]            started;
-  logic [15:0][15:0]      last;
+  logic [15:0][15:0]      last_n;
   logic [15:0][1:0]       flush_state;
 
   // Order entry from the packet, and next entry for the pending request
   logic [15:0][15:0]      order_address;
   logic [15:0]            order_given;
-  logic [15:0][15:0]      next_address;
+  logic [15:0][15:0]      next_address_n;
   logic [15:0]            next_given;
   logic [15:0]            previous_wait;
 
@@ -284,17 +289,32 @@ module ipr_window
 
   // Address of a drain or lost request from its bank, of a new request
   // from the next entry or as the raster successor of the last request
+  logic [15:0]      stage_select;
   logic [1:0][15:0] look_address;
+  logic [15:0]      look_last;
+  logic [15:0]      look_next;
   logic [15:0]      own_address;
   logic [15:0]      previous_address;
   logic [15:0]      raster_address;
   logic [15:0]      new_address;
 
-  assign look_address     = bank_address[stage_sid];
+  assign stage_select = 16'd1 << stage_sid;
+
+  always_comb begin
+    look_address = '0;
+    look_last    = '0;
+    look_next    = '0;
+    for (int s = 0; s < 16; s++) begin
+      look_address = look_address | (~bank_address_n[s] & {32{stage_select[s]}});
+      look_last    = look_last | (~last_n[s] & {16{stage_select[s]}});
+      look_next    = look_next | (~next_address_n[s] & {16{stage_select[s]}});
+    end
+  end
+
   assign own_address      = look_address[stage_bank];
   assign previous_address = look_address[~stage_bank];
-  assign raster_address   = (previous_address == last[stage_sid]) ? 16'd0 : previous_address + 16'd1;
-  assign new_address      = next_given[stage_sid] ? next_address[stage_sid] : raster_address;
+  assign raster_address   = (previous_address == look_last) ? 16'd0 : previous_address + 16'd1;
+  assign new_address      = next_given[stage_sid] ? look_next : raster_address;
 
   always_ff @(posedge clk) begin
     check_kind     <= stage_kind;
@@ -386,27 +406,48 @@ module ipr_window
   // Status lookup
   // ==========================================================================
   logic [1:0][2:0]  status_states;
-  logic [1:0][15:0] status_addresses;
+  logic [15:0]      status_select;
   logic [2:0]       status_code0;
   logic [2:0]       status_code1;
 
   assign status_states    = bank_state[status_sid];
-  assign status_addresses = bank_address[status_sid];
+  assign status_select    = 16'd1 << status_sid;
   assign status_active    = active_bank[status_sid];
   assign status_code0     = (status_states[0] == BANK_LOST) ? BANK_EMPTY : status_states[0];
   assign status_code1     = (status_states[1] == BANK_LOST) ? BANK_EMPTY : status_states[1];
   assign status_bank0     = (status_code0 == BANK_SENT) ? BANK_DRAINING : status_code0;
   assign status_bank1     = (status_code1 == BANK_SENT) ? BANK_DRAINING : status_code1;
-  assign status_address   = started[status_sid] ? status_addresses[status_active] : 16'd0;
+
+  // Active bank's address, 0 before the first CTU start
+  always_comb begin
+    status_address = '0;
+    for (int s = 0; s < 16; s++) begin
+      for (int b = 0; b < 2; b++) begin
+        status_address = status_address
+                       | (~bank_address_n[s][b] & {16{status_select[s] & started[s] & (active_bank[s] == 1'(b))}});
+      end
+    end
+  end
 
   // ==========================================================================
   // Order packet check
   // ==========================================================================
   // A packet outside the picture empties the entry, so the raster successor
   // is taken. A second packet before the start command replaces the first.
-  logic order_inside;
+  logic [15:0] order_select;
+  logic [15:0] order_last;
+  logic        order_inside;
 
-  assign order_inside = (order_next <= last[order_sid]);
+  assign order_select = 16'd1 << order_sid;
+
+  always_comb begin
+    order_last = '0;
+    for (int s = 0; s < 16; s++) begin
+      order_last = order_last | (~last_n[s] & {16{order_select[s]}});
+    end
+  end
+
+  assign order_inside = (order_next <= order_last);
   assign order_error  = order_valid & (~order_inside | order_given[order_sid]);
 
   // ==========================================================================
@@ -541,7 +582,7 @@ module ipr_window
       assign written = requested | (start & (b == 1));
 
       always_ff @(posedge clk) begin
-        if (written) bank_address[s][b] <= start ? start_last : packet_address;
+        if (written) bank_address_n[s][b] <= ~(start ? start_last : packet_address);
       end
     end
 
@@ -565,7 +606,7 @@ module ipr_window
     end
 
     always_ff @(posedge clk) begin
-      if (start) last[s] <= start_last;
+      if (start) last_n[s] <= ~start_last;
     end
 
     // Order entries. A start command moves the order entry into the next
@@ -593,7 +634,7 @@ module ipr_window
     end
 
     always_ff @(posedge clk) begin
-      if (begun) next_address[s] <= order_address[s];
+      if (begun) next_address_n[s] <= ~order_address[s];
     end
 
     always_ff @(posedge clk) begin
