@@ -172,7 +172,6 @@ module ipr_sched
   logic [15:0]      ctu64;
   logic [15:0][7:0] width_m1;
   logic [15:0][7:0] height_m1;
-  logic [15:0]      narrow_two;
 
   // Queue state, entries indexed by stream and slot. The entries hold the
   // command inverted, because the kit flops have only QN and the issue read
@@ -329,10 +328,6 @@ module ipr_sched
       width_m1[dec_sid]  <= config_cmd.width_m1;
       height_m1[dec_sid] <= config_cmd.height_m1;
     end
-  end
-
-  for (genvar s = 0; s < 16; s++) begin : width_class
-    assign narrow_two[s] = (width_m1[s] == 8'd1);
   end
 
   // ==========================================================================
@@ -554,7 +549,6 @@ module ipr_sched
     .enabled            (enabled),
     .ctu64              (ctu64),
     .width_m1           (width_m1),
-    .narrow_two         (narrow_two),
     .start_valid        (start_valid),
     .start_sid          (dec_sid),
     .start_last         (size_sum),

@@ -12,7 +12,6 @@ module ipr_window
   input  logic [15:0] enabled,
   input  logic [15:0] ctu64,
   input  logic [15:0][7:0] width_m1,
-  input  logic [15:0] narrow_two,
   input  logic        start_valid,
   input  logic [3:0]  start_sid,
   input  logic [15:0] start_last,
@@ -267,8 +266,7 @@ module ipr_window
   logic        check_new;
   logic [15:0] check_address;
   logic [15:0] check_previous;
-  logic [8:0]  check_width;
-  logic        check_two;
+  logic [7:0]  check_width_m1;
 
   logic        packet_valid;
   logic [1:0]  packet_kind;
@@ -293,6 +291,7 @@ module ipr_window
   logic [1:0][15:0] look_address;
   logic [15:0]      look_last;
   logic [15:0]      look_next;
+  logic [7:0]       look_width_m1;
   logic [15:0]      own_address;
   logic [15:0]      previous_address;
   logic [15:0]      raster_address;
@@ -301,13 +300,15 @@ module ipr_window
   assign stage_select = 16'd1 << stage_sid;
 
   always_comb begin
-    look_address = '0;
-    look_last    = '0;
-    look_next    = '0;
+    look_address  = '0;
+    look_last     = '0;
+    look_next     = '0;
+    look_width_m1 = '0;
     for (int s = 0; s < 16; s++) begin
-      look_address = look_address | (~bank_address_n[s] & {32{stage_select[s]}});
-      look_last    = look_last | (~last_n[s] & {16{stage_select[s]}});
-      look_next    = look_next | (~next_address_n[s] & {16{stage_select[s]}});
+      look_address  = look_address | (~bank_address_n[s] & {32{stage_select[s]}});
+      look_last     = look_last | (~last_n[s] & {16{stage_select[s]}});
+      look_next     = look_next | (~next_address_n[s] & {16{stage_select[s]}});
+      look_width_m1 = look_width_m1 | (width_m1[s] & {8{stage_select[s]}});
     end
   end
 
@@ -323,8 +324,7 @@ module ipr_window
     check_new      <= stage_new;
     check_address  <= stage_new ? new_address : own_address;
     check_previous <= previous_address;
-    check_width    <= {1'b0, width_m1[stage_sid]} + 9'd1;
-    check_two      <= narrow_two[stage_sid];
+    check_width_m1 <= look_width_m1;
   end
 
   // The CTU before is the window's above CTU when the addresses differ by
@@ -338,8 +338,8 @@ module ipr_window
   logic        must_wait;
 
   assign step        = check_address - check_previous;
-  assign above_hit   = (step == 16'(check_width));
-  assign right_hit   = (step == 16'(check_width - 9'd1)) & ~(check_two & check_address[0]);
+  assign above_hit   = (step - 16'd1 == 16'(check_width_m1));
+  assign right_hit   = (step == 16'(check_width_m1)) & ~((check_width_m1 == 8'd1) & check_address[0]);
   assign behind_busy = (bank_state[check_sid][~check_bank] != BANK_EMPTY);
   assign must_wait   = check_valid & check_new & (above_hit | right_hit) & behind_busy;
 
