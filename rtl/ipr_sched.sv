@@ -342,21 +342,18 @@ module ipr_sched
   logic [15:0] ready;
   logic [15:0] close;
   logic        start_held;
-  logic [3:0]  start_held_sid;
 
   // A start command that waits in the decode register also closes its
   // stream's open CTU once the stream is empty. Its end command was lost,
   // and the request that the start waits for may wait on that CTU's drain.
+  // A waiting command stays in the decode register, so dec_sid still names
+  // its stream in the next cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       start_held <= 1'b0;
     end else begin
       start_held <= is_unit & start_wait;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    start_held_sid <= dec_sid;
   end
 
   logic [15:0] head_live;
@@ -392,7 +389,7 @@ module ipr_sched
     assign window_ok      = ~head_start[s] | next_filled[s];
     assign settle         = ctu_open[s] & (head_start[s] | (head_end[s] & head_discard[s]));
 
-    assign held     = start_held & (start_held_sid == 4'(s)) & ctu_open[s];
+    assign held     = start_held & (dec_sid == 4'(s)) & ctu_open[s];
     assign close[s] = ((queue_count[s] != 2'd0) ? settle : held) & ~busy_any[s];
 
     assign ready[s] = (queue_count[s] != 2'd0)
