@@ -717,6 +717,11 @@ picked again until the other bank is empty. ``ipr_sched`` decodes type 3, passes
 packet and each start command of an enabled stream to ``ipr_window``, and holds a start
 command in the decode register while the start flag is set.
 
+Only a request writes a bank's address. An enable leaves both addresses as they are, and
+the first request after it is the only new request to bank 0 while no CTU of the stream
+has started. The second stage gives that request CTU 0 without reading bank 1, and the
+third stage finds bank 1 empty, so the request never waits.
+
 7. Resets
 =========
 

@@ -116,8 +116,7 @@ module ipr_window
   // ==========================================================================
   // Each bank keeps the address of its last request after its drain, since
   // the bank of the last request gives the raster successor of the next.
-  // An enable loads the last address of the picture into bank 1, so that
-  // CTU 0 follows it into bank 0.
+  // Only a request writes a bank's address.
   //
   // The address tables that are read by stream (bank_address_n, last_n and
   // next_address_n) hold their values inverted. The kit's flops have only
@@ -292,6 +291,8 @@ module ipr_window
   logic [15:0]      look_last;
   logic [15:0]      look_next;
   logic [7:0]       look_width_m1;
+  logic             look_started;
+  logic             first_request;
   logic [15:0]      own_address;
   logic [15:0]      previous_address;
   logic [15:0]      raster_address;
@@ -304,17 +305,24 @@ module ipr_window
     look_last     = '0;
     look_next     = '0;
     look_width_m1 = '0;
+    look_started  = 1'b0;
     for (int s = 0; s < 16; s++) begin
       look_address  = look_address | (~bank_address_n[s] & {32{stage_select[s]}});
       look_last     = look_last | (~last_n[s] & {16{stage_select[s]}});
       look_next     = look_next | (~next_address_n[s] & {16{stage_select[s]}});
       look_width_m1 = look_width_m1 | (width_m1[s] & {8{stage_select[s]}});
+      look_started  = look_started | (started[s] & stage_select[s]);
     end
   end
 
+  // An enable writes no address, so bank 1 holds a stale one until its first
+  // request. The only new request to bank 0 before the stream's first CTU
+  // start is the enable's request, which takes CTU 0 as the raster successor
+  // of the last CTU. Its wait test sees bank 1 empty and never waits.
+  assign first_request    = ~look_started & ~stage_bank;
   assign own_address      = look_address[stage_bank];
   assign previous_address = look_address[~stage_bank];
-  assign raster_address   = (previous_address == look_last) ? 16'd0 : previous_address + 16'd1;
+  assign raster_address   = (first_request || previous_address == look_last) ? 16'd0 : previous_address + 16'd1;
   assign new_address      = next_given[stage_sid] ? look_next : raster_address;
 
   always_ff @(posedge clk) begin
@@ -497,7 +505,6 @@ module ipr_window
       logic       dropped;
       logic       drained;
       logic       ended;
-      logic       written;
 
       assign state_now  = bank_state[s][b];
       assign is_active  = (active_bank[s] == 1'(b));
@@ -579,10 +586,8 @@ module ipr_window
       end
 
       // A lost request is written again with the same address
-      assign written = requested | (start & (b == 1));
-
       always_ff @(posedge clk) begin
-        if (written) bank_address_n[s][b] <= ~(start ? start_last : packet_address);
+        if (requested) bank_address_n[s][b] <= ~packet_address;
       end
     end
 
