@@ -12,7 +12,6 @@ module ipr_window
   input  logic [15:0] enabled,
   input  logic [15:0] ctu64,
   input  logic [15:0][7:0] width_m1,
-  input  logic [15:0] narrow_two,
   input  logic        start_valid,
   input  logic [3:0]  start_sid,
   input  logic [15:0] start_last,
@@ -117,18 +116,22 @@ module ipr_window
   // ==========================================================================
   // Each bank keeps the address of its last request after its drain, since
   // the bank of the last request gives the raster successor of the next.
-  // An enable loads the last address of the picture into bank 1, so that
-  // CTU 0 follows it into bank 0.
+  // Only a request writes a bank's address.
+  //
+  // The address tables that are read by stream (bank_address_n, last_n and
+  // next_address_n) hold their values inverted. The kit's flops have only
+  // QN, so the one-hot reads then take the flop outputs without an
+  // inverter per bit.
   logic [15:0][1:0][2:0]  bank_state;
-  logic [15:0][1:0][15:0] bank_address;
+  logic [15:0][1:0][15:0] bank_address_n;
   logic [15:0]            started;
-  logic [15:0][15:0]      last;
+  logic [15:0][15:0]      last_n;
   logic [15:0][1:0]       flush_state;
 
   // Order entry from the packet, and next entry for the pending request
   logic [15:0][15:0]      order_address;
   logic [15:0]            order_given;
-  logic [15:0][15:0]      next_address;
+  logic [15:0][15:0]      next_address_n;
   logic [15:0]            next_given;
   logic [15:0]            previous_wait;
 
@@ -262,8 +265,7 @@ module ipr_window
   logic        check_new;
   logic [15:0] check_address;
   logic [15:0] check_previous;
-  logic [8:0]  check_width;
-  logic        check_two;
+  logic [7:0]  check_width_m1;
 
   logic        packet_valid;
   logic [1:0]  packet_kind;
@@ -284,17 +286,44 @@ module ipr_window
 
   // Address of a drain or lost request from its bank, of a new request
   // from the next entry or as the raster successor of the last request
+  logic [15:0]      stage_select;
   logic [1:0][15:0] look_address;
+  logic [15:0]      look_last;
+  logic [15:0]      look_next;
+  logic [7:0]       look_width_m1;
+  logic             look_started;
+  logic             first_request;
   logic [15:0]      own_address;
   logic [15:0]      previous_address;
   logic [15:0]      raster_address;
   logic [15:0]      new_address;
 
-  assign look_address     = bank_address[stage_sid];
+  assign stage_select = 16'd1 << stage_sid;
+
+  always_comb begin
+    look_address  = '0;
+    look_last     = '0;
+    look_next     = '0;
+    look_width_m1 = '0;
+    look_started  = 1'b0;
+    for (int s = 0; s < 16; s++) begin
+      look_address  = look_address | (~bank_address_n[s] & {32{stage_select[s]}});
+      look_last     = look_last | (~last_n[s] & {16{stage_select[s]}});
+      look_next     = look_next | (~next_address_n[s] & {16{stage_select[s]}});
+      look_width_m1 = look_width_m1 | (width_m1[s] & {8{stage_select[s]}});
+      look_started  = look_started | (started[s] & stage_select[s]);
+    end
+  end
+
+  // An enable writes no address, so bank 1 holds a stale one until its first
+  // request. The only new request to bank 0 before the stream's first CTU
+  // start is the enable's request, which takes CTU 0 as the raster successor
+  // of the last CTU. Its wait test sees bank 1 empty and never waits.
+  assign first_request    = ~look_started & ~stage_bank;
   assign own_address      = look_address[stage_bank];
   assign previous_address = look_address[~stage_bank];
-  assign raster_address   = (previous_address == last[stage_sid]) ? 16'd0 : previous_address + 16'd1;
-  assign new_address      = next_given[stage_sid] ? next_address[stage_sid] : raster_address;
+  assign raster_address   = (first_request || previous_address == look_last) ? 16'd0 : previous_address + 16'd1;
+  assign new_address      = next_given[stage_sid] ? look_next : raster_address;
 
   always_ff @(posedge clk) begin
     check_kind     <= stage_kind;
@@ -303,8 +332,7 @@ module ipr_window
     check_new      <= stage_new;
     check_address  <= stage_new ? new_address : own_address;
     check_previous <= previous_address;
-    check_width    <= {1'b0, width_m1[stage_sid]} + 9'd1;
-    check_two      <= narrow_two[stage_sid];
+    check_width_m1 <= look_width_m1;
   end
 
   // The CTU before is the window's above CTU when the addresses differ by
@@ -318,8 +346,8 @@ module ipr_window
   logic        must_wait;
 
   assign step        = check_address - check_previous;
-  assign above_hit   = (step == 16'(check_width));
-  assign right_hit   = (step == 16'(check_width - 9'd1)) & ~(check_two & check_address[0]);
+  assign above_hit   = (step - 16'd1 == 16'(check_width_m1));
+  assign right_hit   = (step == 16'(check_width_m1)) & ~((check_width_m1 == 8'd1) & check_address[0]);
   assign behind_busy = (bank_state[check_sid][~check_bank] != BANK_EMPTY);
   assign must_wait   = check_valid & check_new & (above_hit | right_hit) & behind_busy;
 
@@ -386,27 +414,48 @@ module ipr_window
   // Status lookup
   // ==========================================================================
   logic [1:0][2:0]  status_states;
-  logic [1:0][15:0] status_addresses;
+  logic [15:0]      status_select;
   logic [2:0]       status_code0;
   logic [2:0]       status_code1;
 
   assign status_states    = bank_state[status_sid];
-  assign status_addresses = bank_address[status_sid];
+  assign status_select    = 16'd1 << status_sid;
   assign status_active    = active_bank[status_sid];
   assign status_code0     = (status_states[0] == BANK_LOST) ? BANK_EMPTY : status_states[0];
   assign status_code1     = (status_states[1] == BANK_LOST) ? BANK_EMPTY : status_states[1];
   assign status_bank0     = (status_code0 == BANK_SENT) ? BANK_DRAINING : status_code0;
   assign status_bank1     = (status_code1 == BANK_SENT) ? BANK_DRAINING : status_code1;
-  assign status_address   = started[status_sid] ? status_addresses[status_active] : 16'd0;
+
+  // Active bank's address, 0 before the first CTU start
+  always_comb begin
+    status_address = '0;
+    for (int s = 0; s < 16; s++) begin
+      for (int b = 0; b < 2; b++) begin
+        status_address = status_address
+                       | (~bank_address_n[s][b] & {16{status_select[s] & started[s] & (active_bank[s] == 1'(b))}});
+      end
+    end
+  end
 
   // ==========================================================================
   // Order packet check
   // ==========================================================================
   // A packet outside the picture empties the entry, so the raster successor
   // is taken. A second packet before the start command replaces the first.
-  logic order_inside;
+  logic [15:0] order_select;
+  logic [15:0] order_last;
+  logic        order_inside;
 
-  assign order_inside = (order_next <= last[order_sid]);
+  assign order_select = 16'd1 << order_sid;
+
+  always_comb begin
+    order_last = '0;
+    for (int s = 0; s < 16; s++) begin
+      order_last = order_last | (~last_n[s] & {16{order_select[s]}});
+    end
+  end
+
+  assign order_inside = (order_next <= order_last);
   assign order_error  = order_valid & (~order_inside | order_given[order_sid]);
 
   // ==========================================================================
@@ -456,7 +505,6 @@ module ipr_window
       logic       dropped;
       logic       drained;
       logic       ended;
-      logic       written;
 
       assign state_now  = bank_state[s][b];
       assign is_active  = (active_bank[s] == 1'(b));
@@ -538,10 +586,8 @@ module ipr_window
       end
 
       // A lost request is written again with the same address
-      assign written = requested | (start & (b == 1));
-
       always_ff @(posedge clk) begin
-        if (written) bank_address[s][b] <= start ? start_last : packet_address;
+        if (requested) bank_address_n[s][b] <= ~packet_address;
       end
     end
 
@@ -565,7 +611,7 @@ module ipr_window
     end
 
     always_ff @(posedge clk) begin
-      if (start) last[s] <= start_last;
+      if (start) last_n[s] <= ~start_last;
     end
 
     // Order entries. A start command moves the order entry into the next
@@ -593,7 +639,7 @@ module ipr_window
     end
 
     always_ff @(posedge clk) begin
-      if (begun) next_address[s] <= order_address[s];
+      if (begun) next_address_n[s] <= ~order_address[s];
     end
 
     always_ff @(posedge clk) begin
