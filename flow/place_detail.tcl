@@ -31,8 +31,8 @@ repair_tie_fanout $tie_high_cell/H
 estimate_parasitics -placement
 repair_design
 
+# optimize_mirroring is not run, because its result follows the memory layout of the process and differs between machines.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 global_connect
