@@ -165,23 +165,34 @@ module ipr_pred_lane
   logic [7:0]         sample_s;
   logic signed [8:0]  difference;
 
-  // The select indices are held once per pair of sample bits, so that each
-  // copy drives a quarter of the select legs and is placed beside them. The
-  // keep attribute stops synthesis from merging the copies back into one.
+  // The three low index bits are held once per pair of sample bits, so that
+  // each copy drives a quarter of their select legs and is placed beside
+  // them. The high bits drive far fewer legs and are held once. The keep
+  // attribute stops synthesis from merging the copies back into one.
+  logic [5:3] index_even_high;
+  logic [5:3] index_odd_high;
+
+  always_ff @(posedge clk) begin
+    if (seq_load || seq_step) begin
+      index_even_high <= index_even_next[5:3];
+      index_odd_high  <= index_odd_next[5:3];
+    end
+  end
+
   for (genvar pair = 0; pair < 4; pair++) begin : g_bit_pair
-    logic [5:0] index_even;
-    logic [5:0] index_odd;
+    logic [2:0] index_even_low;
+    logic [2:0] index_odd_low;
 
     (* keep *)
     always_ff @(posedge clk) begin
       if (seq_load || seq_step) begin
-        index_even <= index_even_next;
-        index_odd  <= index_odd_next;
+        index_even_low <= index_even_next[2:0];
+        index_odd_low  <= index_odd_next[2:0];
       end
     end
 
-    assign even_sample[2 * pair +: 2] = bank_even[index_even][2 * pair +: 2];
-    assign odd_sample[2 * pair +: 2]  = bank_odd[index_odd][2 * pair +: 2];
+    assign even_sample[2 * pair +: 2] = bank_even[{index_even_high, index_even_low}][2 * pair +: 2];
+    assign odd_sample[2 * pair +: 2]  = bank_odd[{index_odd_high, index_odd_low}][2 * pair +: 2];
   end
 
   assign pair_a      = odd_first ? odd_sample : even_sample;
