@@ -89,11 +89,15 @@ dfflegalize {*}$first_pass
 dfflegalize {*}$second_pass
 opt_merge
 
-# The reset and clear gates made here are kept out of the main ABC run.
-# ABC otherwise folds them into the next-state logic, in forms such as
-# ~QN & QN that are 0 in silicon but stay unknown in a four-state
-# simulation, so the register never leaves X.
-setattr -set reset_gate 1 t:* @registers_before %d {t:$_DFF*} %d {t:$_NOT_} %d
+# The reset and clear gates made here are kept out of the main ABC run,
+# except in the scheduler. ABC can fold them into the next-state logic, in
+# forms such as ~QN & QN that are 0 in silicon but stay unknown in a
+# four-state simulation, so the register never leaves X. The scheduler
+# passes the four-state run with its gates in the main run under each
+# mapping script tried, which saves about 60 um2. Merged in the other
+# units, they left the reconstruction or line-swap handshakes unknown, so
+# make xprop must pass again after any change here.
+setattr -set reset_gate 1 t:* ipr_sched/t:* %d @registers_before %d {t:$_DFF*} %d {t:$_NOT_} %d
 select -count a:reset_gate
 yosys {autoname t:$_DFFE_PP_ %ci1:+[E] w:* %i}
 
