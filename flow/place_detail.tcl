@@ -31,6 +31,10 @@ repair_tie_fanout $tie_high_cell/H
 estimate_parasitics -placement
 repair_design
 
+# Synthesis maps for area, so the setup paths are repaired here, mostly by
+# threshold swaps, which cost no area.
+repair_timing -setup -repair_tns 100 -max_passes 10
+
 # optimize_mirroring is not run, because its result follows the memory layout of the process and differs between machines.
 detailed_placement
 check_placement -verbose

@@ -136,10 +136,15 @@ foreach lib $liberty(ss) {
   lappend mapping -liberty $lib
 }
 
-# The area script maps for delay and sizes the result, the fastest of the
-# stock scripts on this kit at this size. The target is the core period.
-abc -script $::env(FLOW_HOME)/scripts/abc_area.script {*}$mapping {*}$dont_use \
-  -constr $constraints -D 841 t:* a:reset_gate %d
+# Mapping for area, with the slack left to placement repair. The delay
+# mapper &nf recovers more area than map. Reconstruction and the line swap,
+# with few paths near the period, take the area mapper amap. Buffer trees
+# start above 24 loads instead of 10.
+set delay_script {+strash;&get -n;&st;&dch;&nf;&put;topo;stime -c;buffer -c -N 24;upsize -c;dnsize -c}
+set area_script  {+strash;dch;amap;topo;stime -c;buffer -c -N 24;upsize -c;dnsize -c}
+abc -script $area_script {*}$mapping {*}$dont_use -constr $constraints \
+  ipr_recon/t:* ipr_line_swap/t:* %u a:reset_gate %d
+abc -script $delay_script {*}$mapping {*}$dont_use -constr $constraints t:* a:reset_gate %d
 
 # The reset gates are mapped on their own and for area. Each one is a
 # single gate, sized later by timing repair.
