@@ -89,11 +89,15 @@ dfflegalize {*}$first_pass
 dfflegalize {*}$second_pass
 opt_merge
 
-# The reset and clear gates made here are kept out of the main ABC run.
-# ABC otherwise folds them into the next-state logic, in forms such as
-# ~QN & QN that are 0 in silicon but stay unknown in a four-state
-# simulation, so the register never leaves X.
-setattr -set reset_gate 1 t:* @registers_before %d {t:$_DFF*} %d {t:$_NOT_} %d
+# The reset and clear gates made here are kept out of the main ABC run,
+# except in the scheduler. ABC can fold them into the next-state logic, in
+# forms such as ~QN & QN that are 0 in silicon but stay unknown in a
+# four-state simulation, so the register never leaves X. The scheduler
+# passes the four-state run with its gates in the main run under each
+# mapping script tried, which saves about 60 um2. Merged in the other
+# units, they left the reconstruction or line-swap handshakes unknown, so
+# make xprop must pass again after any change here.
+setattr -set reset_gate 1 t:* ipr_sched/t:* %d @registers_before %d {t:$_DFF*} %d {t:$_NOT_} %d
 select -count a:reset_gate
 yosys {autoname t:$_DFFE_PP_ %ci1:+[E] w:* %i}
 
@@ -132,10 +136,15 @@ foreach lib $liberty(ss) {
   lappend mapping -liberty $lib
 }
 
-# The area script maps for delay and sizes the result, the fastest of the
-# stock scripts on this kit at this size. The target is the core period.
-abc -script $::env(FLOW_HOME)/scripts/abc_area.script {*}$mapping {*}$dont_use \
-  -constr $constraints -D 841 t:* a:reset_gate %d
+# Mapping for area, with the slack left to placement repair. The delay
+# mapper &nf recovers more area than map. Reconstruction and the line swap,
+# with few paths near the period, take the area mapper amap. Buffer trees
+# start above 24 loads instead of 10.
+set delay_script {+strash;&get -n;&st;&dch;&nf;&put;topo;stime -c;buffer -c -N 24;upsize -c;dnsize -c}
+set area_script  {+strash;dch;amap;topo;stime -c;buffer -c -N 24;upsize -c;dnsize -c}
+abc -script $area_script {*}$mapping {*}$dont_use -constr $constraints \
+  ipr_recon/t:* ipr_line_swap/t:* %u a:reset_gate %d
+abc -script $delay_script {*}$mapping {*}$dont_use -constr $constraints t:* a:reset_gate %d
 
 # The reset gates are mapped on their own and for area. Each one is a
 # single gate, sized later by timing repair.
