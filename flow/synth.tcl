@@ -56,6 +56,15 @@ foreach unit $units {
 # names of the RTL register for bits of another meaning, and the sign-off
 # comparison with the RTL cannot pair them.
 synth -top $top -flatten -nofsm -run :fine
+
+# Register bits that the next unit never reads, and the logic in front of
+# them, would stay behind the unit boundaries. Each pass frees the ports
+# that the last one left unread.
+for {set pass 0} {$pass < 4} {incr pass} {
+  opt_hier
+  opt_clean
+  opt -fast
+}
 chformal -remove
 delete t:\$print
 
