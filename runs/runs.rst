@@ -55,6 +55,18 @@ F9     sign-off        c1cd2be     +0.4      0.0        +7.6      0         0   
 R1     sign-off        b3f3a97     +0.23     0.0        +6.1      0         0        87295   11,912      closure_4.rst
 R2     sign-off        b3f3a97     +0.23     0.0        +6.1      0         0        87295   11,912      closure_4.rst
 F10    sign-off        1d0df08     +0.36     0.0        +7.1      0         0        87341   11,918      eco_slew_1.rst
+RP1    scan stitching  e670cbb     n/a       n/a        n/a       n/a       n/a      n/a     n/a         reproduction_1.rst
+A1     synthesis       1dc3bff..   n/a       n/a        n/a       n/a       n/a      82513   10,197      area_recovery_1.rst
+A2     placement       4f92f02     -29.2     -2.06      n/a       n/a       not run  83816   11,530      area_recovery_1.rst
+C4     global route    e670cbb+    -20.6     -0.25      n/a       0         not run  n/a     n/a         cts_leaves_3.rst
+C5     global route    eb7e5bb     -13.5     -0.08      n/a       0         not run  n/a     n/a         cts_leaves_3.rst
+X4     synthesis       fbf3d1b     n/a       n/a        n/a       n/a       n/a      n/a     9,998       area_recovery_2.rst
+P7     placement       571cdf5     -31.2     -2.65      n/a       n/a       not run  n/a     11,530      area_recovery_2.rst
+P8     placement       c1013b8     -31.1     -2.27      n/a       n/a       not run  n/a     n/a         area_recovery_2.rst
+P9     placement       83aec7e     -13.5     -0.20      n/a       n/a       not run  n/a     10,832      area_recovery_2.rst
+P10    placement       d4603f1     -5.3      -0.04      n/a       n/a       not run  68982   10,525      area_recovery_2.rst
+F11    detailed route  c59553c+    -43.6     -1.67      +6.7      0         not run  n/a     n/a         trial_flow_1.rst
+F12    global route    d4603f1     -45.5     -0.46      +8.0      0         not run  n/a     n/a         trial_flow_1.rst
 =====  ==============  ==========  ========  =========  ========  ========  =======  ======  ==========  ==========================
 
 A commit with a plus sign means the working tree after that commit, with changes that a
@@ -79,3 +91,11 @@ views and open items; its recorded and release sign-off runs at b3f3a97 pass. It
 run of release 1.0. Run R2 is ``make signoff THREADS=8`` in one step from a clean clone
 at b3f3a97; its databases are R1's, byte for byte. Run F10 took run F9's build folder from its routed database through the
 ECO of commit 7dc8374 to sign-off; it is a trial of that ECO, not a release run.
+Run RP1 ran single stages of release 1.0's flow on R1's databases in changed process
+environments. Run A1 is the synthesis of each post-freeze change from 1dc3bff to 4f92f02,
+each at its own commit, and run A2 the area report on the frozen RTL and on R1. Runs C4
+and C5 took R1's placement, stitched again without ``optimize_mirroring``, through the
+tree and global route. Runs P7 to P9 placed with 4 threads on the branches that hold their
+commits, and run P10 is the placement of run F12. Run F11 is the flow of commit c59553c with the
+scheduler commits up to 9324a4b merged, before the synthesis changes; run F12 is main's flow at d4603f1 to global route. Both give global
+route figures in the WNS, TNS and hold columns.
