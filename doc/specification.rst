@@ -1477,6 +1477,24 @@ to at most 740 flops (section 9). The added 630 um2, and about 60 um2 more when
 the new flops become scan flops, raise the utilization of the frozen core from 45.5% to
 about 47.6% at placement.
 
+With the other changes up to release 1.0 the placement started at 48.2% (run R1). The area
+was then recovered where it arose, with the function unchanged (runs X4 and P7 to P10).
+The scheduler's tables are held inverted and read through one-hot selects (section 6.6),
+resets are kept only where section 7.1 states a value, each lane holds its three high
+index bits once, synthesis maps for area and leaves setup to placement repair, and unit
+ports that the next unit never reads are freed in synthesis. The figures before and after
+are given in the following table.
+
+=========================================  ==============  ==============
+Figure                                     Run R1          Run P10
+=========================================  ==============  ==============
+Synthesized cells without the SRAMs        10,197 um2      9,068 um2
+Placed cells with taps                     11,530 um2      10,525 um2
+Placed cells                               83,816          68,982
+Utilization at placement                   48.2%           45.2%
+Setup at SS at placement, ideal clocks     -29.2 ps        -5.3 ps
+=========================================  ==============  ==============
+
 15. Protocol models
 ===================
 
