@@ -483,7 +483,8 @@ table with their fixes. The last column gives the state at the time of writing.
        recover it where it arose, with the function, the lanes, the outline and the bench
        unchanged.
      - Own utilization check at placement; area report by unit and class
-     - Runs A1 and A2 (runs/area_recovery_1.rst); recovery in progress
+     - Runs A1 and A2 (runs/area_recovery_1.rst); run P10 starts at 45.2%
+       (runs/area_recovery_2.rst); no full run yet
    * - G-2
      - Medium
      - Release 1.0 closed at setup +0.23 ps at SS, hold +6.1 ps at FF, and the clock pin
@@ -493,7 +494,8 @@ table with their fixes. The last column gives the state at the time of writing.
      - Split long leaves in the tree stage, keep a slew margin through the ECO, and end
        the ECO and the threshold swaps at a setup and hold margin of their own.
      - Slack, clocks and electrical in the next release run
-     - Not yet run
+     - Tree stage: worst clock sink slew at TT 48.5 ps at global route (run F12); ECO
+       and sign-off not yet run
    * - G-3
      - Medium
      - The recorded and the release sign-off runs of release 1.0 compared no lock, because
