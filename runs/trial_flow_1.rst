@@ -55,11 +55,35 @@ ps, the capture leaf at 283 ps). After the tree only three endpoints were below 
 Area mapping made such paths deeper, and the ECO on the routed database has to close
 them, as it closed -54.6 ps in run R1.
 
-4. Not run
+4. Run F11 after detailed route
+===============================
+
+Run F11's detailed route reached zero violations after five iterations (41,800 after the
+first, then 7,471, 6,017, 4 and 4) in 7,402 s. Its ECO stage, release 1.0's ECO script,
+then ran with 8 threads on the extracted database. Its summary is given in the following
+table, beside run R1's (ps and ns, mode ``func`` at SS unless stated).
+
+====================================  ======================  ======================
+Figure                                R1                      F11
+====================================  ======================  ======================
+Before the ECO, setup WNS / TNS       -54.6 / n/a             -52.7 / -2.11
+Before the ECO, hold SS / FF          n/a / -9.6              +7.7 / +3.4
+Before the ECO, setup ``shift`` SS    n/a                     -1.3
+After its repair, setup WNS / TNS     n/a                     -6.7 / -0.02
+After its repair, hold SS / FF        n/a                     +12.5 / +10.0
+====================================  ======================  ======================
+
+On the same extracted parasitics before the ECO, read one corner a session with
+propagated clocks, the worst clock sink slew at TT is 48.5 ps, on an ``ICGx4`` leaf of the
+reference builder, against 57.8 ps at sign-off in run R1. The core_clk sinks spread
+56.7 ps at SS and 33.8 ps at FF, against 48.8 and 30.9 ps in R1, so the split leaves keep
+the slew margin but do not narrow the skew. The fab_clk sinks spread 17.2 and 10.7 ps.
+
+5. Not run
 ==========
 
-Run F12 stopped at global route by design: its detailed route takes over two hours, which
-would have ended after the session's results were written down. Run F11's detailed route
-reached 7,471 violations after its second iteration when this record was written. Neither
-run has extracted timing, an ECO, sign-off or own-check figures. The leaf split therefore
-has no sign-off slew figure yet.
+Run F12 stopped at global route by design: its detailed route takes about two hours,
+which would have ended after this record was written. Run F11 was not taken past its ECO
+stage, whose changed nets were left with global routes only, and neither run has a full
+route after the ECO, sign-off or own-check figures. The slew and skew figures above are
+read with the project's own scripts on extracted parasitics, not by the sign-off run.
