@@ -66,11 +66,11 @@ table, beside run R1's (ps and ns, mode ``func`` at SS unless stated).
 ====================================  ======================  ======================
 Figure                                R1                      F11
 ====================================  ======================  ======================
-Before the ECO, setup WNS / TNS       -54.6 / n/a             -52.7 / -2.11
-Before the ECO, hold SS / FF          n/a / -9.6              +7.7 / +3.4
-Before the ECO, setup ``shift`` SS    n/a                     -1.3
-After its repair, setup WNS / TNS     n/a                     -6.7 / -0.02
-After its repair, hold SS / FF        n/a                     +12.5 / +10.0
+Before the ECO, setup WNS / TNS       -54.6 / -1.99           -52.7 / -2.11
+Before the ECO, hold SS / FF          -9.6 / -6.0             +7.7 / +3.4
+Before the ECO, setup ``shift`` SS    -14.2                   -1.3
+After its repair, setup WNS / TNS     +0.1 / 0.0              -6.7 / -0.02
+After its repair, hold SS / FF        +26.1 / +10.0           +12.5 / +10.0
 ====================================  ======================  ======================
 
 On the same extracted parasitics before the ECO, read one corner a session with
