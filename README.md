@@ -143,7 +143,13 @@ Open:
 - Release 1.1 itself: `make signoff THREADS=8` from a clean checkout of its commit, in a
   checkout where the lock is compared (G-3), with SIGNOFF PASS and every own check, the
   views rebuilt and committed, and `runs/signoff.csv` renewed.
-- Margins at the end of the closure (G-2): ECO_STATE
+- Margins at the end of the closure (G-2). Main's ECO, its full route and the threshold
+  swaps are still release 1.0's, which end at any positive slack. An ECO that stops at
+  +5 ps of setup at SS and of hold at FF in both modes, keeps a 10% slew margin, and
+  routes only the nets that it changed is being tried on R1's routed database and is not
+  in main: its incremental route met pin-access stops (DRT-1231) and visited the whole
+  die again. On run F11's routed database release 1.0's ECO took setup at SS from
+  -52.7 ps to -6.7 ps before its route (runs/trial_flow_1.rst).
 - Clock skew: core_clk 48.8 ps at SS and 30.9 ps at FF in release 1.0 against the own 30
   ps, after six attempts on the tree (runs/cts_balance_1.rst, runs/cts_leaves_1.rst,
   runs/cts_leaves_2.rst). The leaf split of run C5 read 43.9 ps at SS and 28.2 ps at FF
