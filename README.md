@@ -136,7 +136,9 @@ Closed on main, each with its run or test:
   environments without `optimize_mirroring`.
 - Stage checksums in every `make signoff` run (`make stage-sums`).
 - The clock pin slew with a margin at the tree stage: worst sink slew at TT 44.9 ps at
-  global route on R1's placement (run C5), against 60.3 ps for R1's tree.
+  global route on R1's placement (run C5), against 60.3 ps for R1's tree, and 48.5 ps on
+  the extracted routed database of run F11, against 57.8 ps at sign-off in R1. The
+  sign-off run of release 1.1 has yet to measure it.
 - Review findings G-4 to G-6 (doc/design_review.rst, section 5).
 
 Open:
@@ -152,9 +154,9 @@ Open:
   -52.7 ps to -6.7 ps before its route (runs/trial_flow_1.rst).
 - Clock skew: core_clk 48.8 ps at SS and 30.9 ps at FF in release 1.0 against the own 30
   ps, after six attempts on the tree (runs/cts_balance_1.rst, runs/cts_leaves_1.rst,
-  runs/cts_leaves_2.rst). The leaf split of run C5 read 43.9 ps at SS and 28.2 ps at FF
-  at global route on R1's placement, but the own check's placement estimate read it
-  worse, and no extracted figure exists yet. Setup and hold are signed off with the
+  runs/cts_leaves_2.rst). The split leaves read 43.9 ps at SS and 28.2 ps at FF at
+  global route on R1's placement (run C5), but 56.7 ps at SS and 33.8 ps at FF on run
+  F11's extracted routed database, so the split does not narrow the skew. Setup and hold are signed off with the
   propagated clocks of the real tree, so the skew costs slack that the closure has
   already paid, not a failure.
 
