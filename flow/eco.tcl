@@ -470,9 +470,13 @@ if {$worst < $setup_margin && [leaf_passes "after the repair" $setup_margin] > 0
 # stopped with GRT-0703 in the third. The ECO ends with the leaves, and
 # the threshold swaps after the route take up what is left.
 
-# Hold is repaired to the same 5 ps and 3 ps for the route. The flat
-# timing of the SoC reads hold a few picoseconds worse than this block.
-repair_timing -hold -hold_margin 8 -max_buffer_percent 2
+# Hold is repaired to 14 ps. In the release run R3 the repair ended at
+# +8.0 ps in its own view, +5.5 ps at FF with the extracted wires read
+# back and +3.3 ps after the full route (scan_in[0] to a scheduler flop),
+# 4.7 ps under the repair's figure; 14 ps leaves that fall and the 5 ps
+# that the flow must end with. The flat timing of the SoC reads hold a few
+# picoseconds worse than this block.
+repair_timing -hold -hold_margin 14 -max_buffer_percent 2
 set count_hold [llength [$block getInsts]]
 restore_extracted
 
