@@ -161,13 +161,19 @@ abc -script $area_script {*}$mapping {*}$dont_use -constr $constraints \
 # of the top-right and left samples to the PS to PI register, and goes
 # back into the predictor after mapping. The target is in ABC's own delay
 # model, about 15% above the best that it finds for the cone.
+#
+# The cone is mapped as a selection inside the predictor. Moved into a
+# module of its own by submod, its ports came out in an order that changed
+# from one run to the next on the same machine and commit, and so did the
+# mapped netlist (run X7: three runs, three netlists). With the selection,
+# repeated runs and a run with another environment give the same netlist.
 set flop_cell DFFHQNx1_ASAP7_75t_$primary
 select -set planar_from ipr_predict/c:planar_* {%x:+[QN]} ipr_predict/c:planar_* %d %co*:-$flop_cell
 select -set planar_to ipr_predict/c:*pi_base*_reg {%x:+[D]} ipr_predict/c:*pi_base*_reg %d %ci*:-$flop_cell
-submod -name ipr_planar_terms @planar_from @planar_to %i ipr_predict/t:$flop_cell %d
-select -assert-min 500 ipr_planar_terms/t:*
+select -set planar_cells @planar_from @planar_to %i ipr_predict/t:$flop_cell %d a:reset_gate %d
+select -assert-min 500 @planar_cells ipr_predict/t:* %i
 set planar_script {+strash;&get -n;&st;&dch;&nf -D 1000;&put;topo;stime -c;buffer -c -N 24;upsize -c;dnsize -c}
-abc -script $planar_script {*}$mapping {*}$dont_use -constr $constraints ipr_planar_terms/t:* a:reset_gate %d
+abc -script $planar_script {*}$mapping {*}$dont_use -constr $constraints @planar_cells
 
 abc -script $delay_script {*}$mapping {*}$dont_use -constr $constraints t:* a:reset_gate %d
 
