@@ -77,6 +77,8 @@ P11    placement       79c1b75     -3.3      -0.02      n/a       n/a       not 
 P12    placement       06dc47f     -3.6      -0.05      n/a       n/a       not run  68468   10,480      critical_paths_1.rst
 P13    placement       7077247     +2.0      0.00       n/a       n/a       not run  68523   10,533      critical_paths_1.rst
 P14    placement       7077247+    -4.0      -0.02      n/a       n/a       not run  68523   10,534      critical_paths_1.rst
+X7     synthesis       8e3527e     n/a       n/a        n/a       n/a       n/a      n/a     n/a         reproduction_2.rst
+R5     global route    8f2461d     -27.8     -0.22      +8.0      0         not run  68772   10,550      reproduction_2.rst
 =====  ==============  ==========  ========  =========  ========  ========  =======  ======  ==========  ==========================
 
 A commit with a plus sign means the working tree after that commit, with changes that a
@@ -123,3 +125,6 @@ synthesis script that differ from commit 7077247 only there. Runs P11 to P14 pla
 4 threads on the branch that holds their commits.
 Run R4 is the next release run, stopped in its detailed route; its cell count is that of
 placement.
+Run X7 ran the synthesis stage alone in fresh clones, before and after commit 8e3527e.
+Run R5 is a release run from a clean clone at 8f2461d, stopped in its detailed route when
+its synthesis was found to differ from R4's; its cells and area are those of placement.
