@@ -539,4 +539,7 @@ table with their fixes. The last column gives the state at the time of writing.
        with a margin that the spread between runs cannot take.
      - Clean-checkout sign-off of the release commit, with the stage sums in its record
      - Run RP1 (runs/reproduction_1.rst); run R3 repeats run F12's databases byte for
-       byte up to global route; release run not finished
+       byte up to global route. The stage sums of runs R4 and R5 parted at synthesis:
+       the planar cone, made a module of its own by ``submod``, mapped differently in
+       each run. Since commit 8e3527e it is mapped as a selection, and three runs give one
+       netlist (run X7, runs/reproduction_2.rst); release run not finished
