@@ -470,13 +470,24 @@ if {$worst < $setup_margin && [leaf_passes "after the repair" $setup_margin] > 0
 # stopped with GRT-0703 in the third. The ECO ends with the leaves, and
 # the threshold swaps after the route take up what is left.
 
-# Hold is repaired to 14 ps. In the release run R3 the repair ended at
-# +8.0 ps in its own view, +5.5 ps at FF with the extracted wires read
-# back and +3.3 ps after the full route (scan_in[0] to a scheduler flop),
-# 4.7 ps under the repair's figure; 14 ps leaves that fall and the 5 ps
-# that the flow must end with. The flat timing of the SoC reads hold a few
-# picoseconds worse than this block.
-repair_timing -hold -hold_margin 14 -max_buffer_percent 2
+# Hold is repaired to 10 ps, in up to three passes, each judged on the
+# extracted wires read back. In the release run R3 one pass at 8 ps ended
+# at +8.0 ps in the resizer's own view, +5.5 ps at FF with the extracted
+# wires read back and +3.3 ps after the full route (scan_in[0] to a
+# scheduler flop). A margin of 14 ps found 3,106 endpoints on run R4's
+# routed database and stopped at the buffer limit (run E3); 10 ps found
+# 330. The flat timing of the SoC reads hold a few picoseconds worse than
+# this block.
+set hold_margin 10.0
+for {set pass 0} {$pass < 3} {incr pass} {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 2
+  restore_extracted
+  set hold_worst [expr {min([sta::worst_slack -scene ss -min], [sta::worst_slack -scene ff -min])}]
+  puts [format "hold, pass %d: %.1f ps at SS and FF on extracted wires" $pass $hold_worst]
+  if {$hold_worst >= $hold_margin - 0.5} {
+    break
+  }
+}
 set count_hold [llength [$block getInsts]]
 restore_extracted
 
