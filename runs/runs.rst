@@ -79,7 +79,7 @@ P13    placement       7077247     +2.0      0.00       n/a       n/a       not 
 P14    placement       7077247+    -4.0      -0.02      n/a       n/a       not run  68523   10,534      critical_paths_1.rst
 X7     synthesis       8e3527e     n/a       n/a        n/a       n/a       n/a      n/a     n/a         reproduction_2.rst
 R5     global route    8f2461d     -27.8     -0.22      +8.0      0         not run  68772   10,550      reproduction_2.rst
-E3     ECO             e4f5274+    +8.0      0.00       +10.0     0         not run  n/a     n/a         eco_margins_2.rst
+E3     ECO             c83b6ef..   +8.0      0.00       +10.0     0         not run  n/a     n/a         eco_margins_2.rst
 =====  ==============  ==========  ========  =========  ========  ========  =======  ======  ==========  ==========================
 
 A commit with a plus sign means the working tree after that commit, with changes that a
