@@ -130,7 +130,14 @@ proc clock_leaf {register} {
   if {$inst eq "NULL"} {
     set inst [$block findInst [string map {[ \\[ ] \\]} $register]]
   }
-  if {$inst eq "NULL" || [set clock_pin [$inst findITerm CLK]] eq "NULL"} {
+  if {$inst eq "NULL"} {
+    return {}
+  }
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL"} {
+    set clock_pin [$inst findITerm clk]
+  }
+  if {$clock_pin eq "NULL"} {
     return {}
   }
   set net [$clock_pin getNet]
@@ -249,6 +256,64 @@ foreach {kind delay scene from to} {setup max ss L SL hold min ff SL L} {
     puts [format "%s pass %d: %d of %d cells swapped, setup wns %.1f ps short %.1f ps, hold wns %.1f ps short %.1f ps" \
       $kind $pass $kept [dict size $trials] $wns $short $hold $hold_short]
     if {$kept == 0} {
+      break
+    }
+  }
+}
+
+# Hold paths that stay short after the swaps back have no SLVT cell left.
+# Their clock leaves decide them: the capture leaf takes the next faster
+# threshold and the launch leaf the next slower, where the hold shortfall
+# falls and setup keeps its figures or the margin. In the release run R6
+# the ECO's hold repair left an SRAM address input at +6.2 ps at FF on
+# LVT cells, which the resizer read as +10.0 ps on its own estimates.
+if {$hold_short < 0.0} {
+  set flavours {R L SL}
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set trials {}
+    foreach scene {ff ss} {
+      foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 50 \
+          -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
+        set end_register   [regsub {/[^/]+$} [get_full_name [$path_end pin]] {}]
+        set start_register [regsub {/[^/]+$} [get_full_name [lindex [[$path_end path] pins] 0]] {}]
+        foreach {register step} [list $end_register 1 $start_register -1] {
+          set leaf [clock_leaf $register]
+          if {$leaf ne "" && ![dict exists $trials [$leaf getName]]} {
+            dict set trials [$leaf getName] [list $leaf $step]
+          }
+        }
+      }
+    }
+    set kept 0
+    dict for {name trial} $trials {
+      lassign $trial leaf step
+      set original [$leaf getMaster]
+      if {![regexp {^(.*_ASAP7_75t_)([A-Z]+)$} [$original getName] -> base flavour]} {
+        continue
+      }
+      set index [expr {[lsearch -exact $flavours $flavour] + $step}]
+      if {[lsearch -exact $flavours $flavour] < 0 || $index < 0 || $index >= [llength $flavours]} {
+        continue
+      }
+      set other [[ord::get_db] findMaster $base[lindex $flavours $index]]
+      if {$other eq "NULL"} {
+        continue
+      }
+      $leaf swapMaster $other
+      lassign [figures] new_wns new_short new_hold new_hold_short
+      if {$new_hold_short > $hold_short + 0.05 && $new_hold >= $hold - 0.05
+          && $new_wns >= min($wns, $margin) && $new_short >= $short - 0.05} {
+        lassign [list $new_wns $new_short $new_hold $new_hold_short] wns short hold hold_short
+        lappend swapped [list $name [$original getName] [$other getName]]
+        incr kept
+      } else {
+        $leaf swapMaster $original
+      }
+    }
+    incr leaves_swapped $kept
+    puts [format "hold leaf pass %d: %d of %d leaves swapped, setup wns %.1f ps short %.1f ps, hold wns %.1f ps short %.1f ps" \
+      $pass $kept [dict size $trials] $wns $short $hold $hold_short]
+    if {$kept == 0 || $hold_short >= 0.0} {
       break
     }
   }
