@@ -1,10 +1,10 @@
 .. ============================================================================
-.. eco_margins_2.rst : run E3, the hold margin of the ECO on run R4's routes
+.. eco_margins_2.rst : runs E3 and E4, hold margins of the ECO and of the swaps
 .. ============================================================================
 
-================================================
-Run E3: the ECO's hold margin on run R4's routes
-================================================
+==================================================================
+Runs E3 and E4: hold margins of the ECO and of the threshold swaps
+==================================================================
 
 1. What was run
 ===============
@@ -67,3 +67,34 @@ No try went on to the full route after the ECO or to the threshold swaps, so the
 figure after the route was not measured on R4's layout. R4's synthesis is not that of
 main (runs/reproduction_2.rst); E3 judged only the hold repair, which the release run
 R6 then ran on its own routes.
+
+4. Run E4: hold steps of the clock leaves after the route
+=========================================================
+
+The release run R6's ECO (runs/release_1_1_r6.rst) left an SRAM address input at +6.2 ps of
+hold at FF, on LVT cells only, which the resizer read as +10.0 ps on its own estimates and
+left alone. The threshold swaps after the route had no step for such paths: their hold
+step only takes SLVT cells back to LVT, and run R3 ended the same way at +3.3 ps (scan
+inputs to a scheduler flop). Commit 76fd295 adds a step for them: for each
+path under the 6 ps margin at FF or SS, the capture leaf takes the next faster threshold
+and the launch leaf the next slower, kept where the hold shortfall falls and setup keeps
+its figures. The leaf of an SRAM is its clock buffer.
+
+Run E4 ran that ``flow/eco_vt.tcl`` with 2 threads on run R3's database after its full
+route (``9_eco_route.odb`` and its SPEF) in a build folder of its own:
+
+=====================================  ==================  ==================
+Figure                                 R3's swaps          Run E4
+=====================================  ==================  ==================
+Setup at SS, func                      -2.6 ps             -2.6 ps
+Hold at FF, func; shortfall under 6 ps +3.3 ps; -11.6 ps   +5.7 ps; -0.3 ps
+Hold at FF, shift                      +8.2 ps             +8.2 ps
+Cells swapped, clock leaves            7, 0                11, 4
+SLVT share                             14.0%               14.1%
+Clock pin slew at TT                   45.8 ps             45.8 ps
+=====================================  ==================  ==================
+
+The four leaves, each from LVT to SLVT at the capture end: ``sched/_22327__leaf1`` and
+``sched/_22307__leaf2`` (ICGx5), ``recon/_11612__leaf5`` (ICGx4) and
+``nbr_mem/left_odd_group.macro_clock_buffer`` (BUFx12). Setup at SS stays at R3's -2.6 ps,
+which no hold step can change.

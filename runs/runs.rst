@@ -80,6 +80,7 @@ P14    placement       7077247+    -4.0      -0.02      n/a       n/a       not 
 X7     synthesis       8e3527e     n/a       n/a        n/a       n/a       n/a      n/a     n/a         reproduction_2.rst
 R5     global route    8f2461d     -27.8     -0.22      +8.0      0         not run  68772   10,550      reproduction_2.rst
 E3     ECO             c83b6ef..   +8.0      0.00       +10.0     0         not run  n/a     n/a         eco_margins_2.rst
+E4     swaps           76fd295     -2.6      -0.00      +5.7      0         0        n/a     n/a         eco_margins_2.rst
 =====  ==============  ==========  ========  =========  ========  ========  =======  ======  ==========  ==========================
 
 A commit with a plus sign means the working tree after that commit, with changes that a
@@ -130,4 +131,5 @@ Run X7 ran the synthesis stage alone in fresh clones, before and after commit 8e
 Run R5 is a release run from a clean clone at 8f2461d, stopped in its detailed route when
 its synthesis was found to differ from R4's; its cells and area are those of placement.
 Run E3 routed run R4's global route in R4's checkout and tried the ECO stage of the commit
-given on it three times; its columns are those of E2.
+given on it three times; its columns are those of E2. Run E4 ran the threshold swaps of
+76fd295 on run R3's database after its full route.
