@@ -5,6 +5,8 @@
 SHELL      := /bin/bash
 THREADS    ?= 4
 SIGNOFF    ?= signoff
+# Extra flags of the sign-off run in `make signoff`, for example --record
+SIGNOFF_FLAGS ?=
 CONFIG     := signoff/ipr.toml
 PYTHON     ?= python3
 
@@ -85,7 +87,7 @@ signoff:
 	$(MAKE) views
 	$(MAKE) --no-print-directory stage-sums
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(THREADS) || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory views-check || status=1; \
