@@ -484,8 +484,8 @@ table with their fixes. The last column gives the state at the time of writing.
        unchanged.
      - Own utilization check at placement; area report by unit and class
      - Runs A1 and A2 (runs/area_recovery_1.rst); run P10 starts at 45.2%
-       (runs/area_recovery_2.rst), and the release run R3 places the same database;
-       R3 has not reached sign-off
+       (runs/area_recovery_2.rst). The release run R6 places at 45.2% by the own check of
+       its sign-off pass (runs/area_recovery_3.rst, runs/release_1_1_r6.rst); closed
    * - G-2
      - Medium
      - Release 1.0 closed at setup +0.23 ps at SS, hold +6.1 ps at FF, and the clock pin
@@ -497,16 +497,19 @@ table with their fixes. The last column gives the state at the time of writing.
      - Slack, clocks and electrical in the next release run; own margin check
        (``make check-margins``, run C6)
      - Tree stage: worst clock sink slew at TT 48.5 ps at global route (run F12). ECO to
-       a margin (runs E2 and R3): on R3's routed database it ends at -2.2 ps against its
-       8 ps target, on three paths that are SLVT from end to end. Their cones are shorter
-       since (runs P11 to P13: +2.0 ps WNS at placement), with no full run yet; open
+       a margin (runs E2, R3, E3, E4). Release run R6 signs off at setup +7.07 ps at SS
+       and hold +8.63 ps at FF in both modes, clock pin slew 48.4 ps at TT and slew
+       272.7 ps at FF; ``make check-margins`` passes. Its full route after the ECO moved
+       setup by 18 ps, which the threshold swaps after it took back, so that step still
+       carries the closure (README, Status); closed for the margins
    * - G-3
      - Medium
      - The recorded and the release sign-off runs of release 1.0 compared no lock, because
        the clone that ran them had no lock beside it.
      - Make the release runs in a checkout where the lock is compared.
      - Lock in the next release run
-     - Run R3 runs in a checkout beside the lock; it has not reached sign-off
+     - Run R6's recorded sign-off run, in a checkout beside the lock: ``PASS lock 3 of 3
+       items`` and SIGNOFF PASS (runs/release_1_1_r6.rst); closed
    * - G-4
      - Low
      - The README named release 1.0 by a tag that the repository does not carry, and said
@@ -542,4 +545,6 @@ table with their fixes. The last column gives the state at the time of writing.
        byte up to global route. The stage sums of runs R4 and R5 parted at synthesis:
        the planar cone, made a module of its own by ``submod``, mapped differently in
        each run. Since commit 8e3527e it is mapped as a selection, and three runs give one
-       netlist (run X7, runs/reproduction_2.rst); release run not finished
+       netlist (run X7, runs/reproduction_2.rst). Release run R6 records its stage sums
+       (runs/r6/stage_sums.txt) and signs off with 7.07 ps of setup and 8.63 ps of hold
+       margin; a clean rebuild on another machine has not been run

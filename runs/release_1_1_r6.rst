@@ -26,6 +26,7 @@ e4f5274     ``flow/eco.tcl``             hold repair to 10 ps in up to three pas
                                          swaps (run E4)
 c4ab1ae     ``Makefile``                 ``SIGNOFF_FLAGS`` for the sign-off run of
                                          ``make signoff``
+dcd6bc5     ``views/``                   R6's views, built by ``make views``
 ==========  ===========================  ======================================================
 
 The other commits in between change records and documents only. None of these files is
@@ -98,4 +99,99 @@ under 10 ps and inserted 202 buffers; read back on the extracted wires, an SRAM 
 input (``recon/wb_left_odd_group[4]`` to ``nbr_mem/left_odd_group.macro/addr_in[3]``)
 stood at +6.2 ps at FF, which the resizer's own view put at +10.0 ps, so its second and
 third passes inserted nothing. In all, 50 cells were resized, 439 swapped in threshold
-and 384 inserted (381 for hold, 3 for slew); SLVT share 12.4%. Slew at FF 280.8 ps.
+and 384 inserted: 3 by the slew repair and 381 while the hold repair ran, against the 202
+buffers of the resizer's own message (``runs/r6/eco_changes.txt`` lists each cell). SLVT
+share 12.4%. Slew at FF 280.8 ps.
+
+3.1 Full route after the ECO
+----------------------------
+
+The whole design was routed again (0 violations after 8 iterations: 38,899, 7,656, 5,910,
+365, 46, 7, 7, 0; 5,775 s). Extracted:
+
+=====================  ==========  ==========
+Mode and corner        Setup WNS   Hold WNS
+=====================  ==========  ==========
+func, SS               -9.9 ps     +16.3 ps
+func, FF               +211.9 ps   +5.9 ps
+shift, SS              +7.1 ps     +31.8 ps
+shift, FF              +345.1 ps   +10.0 ps
+=====================  ==========  ==========
+
+Setup TNS at SS was -0.11 ns. The route moved the ECO's +8.1 ps by 18 ps, against 0.5 ps
+in run R3. The ten worst endpoints all start at ``ref_build/step[0]`` and pass through
+``ref_build/place11960`` (BUFx6f, SLVT, 44 loads, 46.4 fF), whose wire to an OR3x1 load
+now takes 154.5 ps with that gate. Slew at FF 272.7 ps; clock pin slew at TT 48.4 ps.
+
+3.2 Threshold swaps
+-------------------
+
+==========================================  =============================================
+Step                                        Result
+==========================================  =============================================
+Setup, LVT to SLVT, data cells              8 of 221 cells; setup at SS -9.9 to +7.1 ps,
+                                            the shortfall under 6 ps from -360.6 to 0
+Hold, SLVT to LVT                           no candidate
+Hold, clock leaves                          1 of 1 leaf: ``nbr_mem/left_odd_group.macro_clock_buffer``
+                                            BUFx12 LVT to SLVT; hold at FF +5.9 to +8.6 ps
+==========================================  =============================================
+
+The nine cells are in ``runs/r6/eco_vt_summary.txt``. SLVT share 12.4%. Every margin of
+the stage was met: setup at SS +7.1 ps in both modes, hold at FF +8.6 ps (func) and
++10.0 ps (shift).
+
+4. Sign-off
+===========
+
+With R6's views committed (dcd6bc5), ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` in
+R6's checkout found every stage's inputs unchanged, and its sign-off run ended::
+
+  SIGNOFF PASS ipr: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+with ``PASS lock 3 of 3 items`` and ``PASS rebuilt 4 of 4 items``. It wrote
+``runs/signoff.csv``, which commit 0cdf9f0 adds. The first sign-off run of the same pass
+at 76fd295, before the views were committed, failed on ``rebuilt`` (the three Liberty
+views of release 1.0) and was stopped. The figures of the recorded run:
+
+=====================================  ==========================================
+Figure                                 Run R6
+=====================================  ==========================================
+Setup at SS, func and shift            +7.07 ps and +31.78 ps
+Setup at TT and FF, func               +161.22 ps and +212.29 ps
+Hold at SS, TT and FF, both modes      +17.76, +15.94 and +8.63 ps
+Clock pin slew at TT                   48.36 ps (sched/queue_entry_n[487])
+Slew at FF                             272.7 ps (predict/_30105_/A1)
+Capacitance at FF                      16.56 fF worst against 23.04 fF
+Power at the workload, TT              60.07 mW (clock 6.34, SRAMs 37.98)
+IR drop                                0.67% VDD (4.68 mV), 0.37% VSS (2.59 mV)
+Placed cells at the end, SLVT          72,243, 12.4%
+Wire length, vias                      586,110 um, 923,828
+Router violations, DRC                 0, 0 (53,406 stock markers)
+Equivalence, final to synthesized      143 outputs, 13,189 of 13,189 registers
+Equivalence, final to RTL              143 outputs, 12,938 of 13,320 registers
+                                       proved; 0 differences in 64 random runs
+Gate-level bench                       12 tests on each netlist, 24 runs pass
+Coverage, mutants                      99.89% lines, 99.78% branches; 30 of 30,
+                                       20 of 20
+=====================================  ==========================================
+
+5. Own checks
+=============
+
+The same pass ran ``make scan-shift`` (PASS: 20 chains, 13,185 flops, 942 shift cycles)
+and ``make own-checks``. Every own check passed except ``check-clock``:
+
+==========================  ==================================================================
+Check                       Result
+==========================  ==================================================================
+Reserved M7 tracks          0 of 140,939 M7 shapes within 48 nm of a reserved track
+Overflow                    0; 4 two-dimensional edges over capacity in the congestion report
+SLVT share                  12.4% (8,933 of 72,243 cells) against 32%
+Utilization at placement    45.2% (14,760 um2 with the SRAMs of 32,641 um2, 73,443 cells)
+                            against 46%; 46.8% at the end
+Clock tree                  core_clk skew 40.3 ps at SS and 30.5 ps at FF against the own
+                            30 ps: fail, listed; insertion 288.0 ps at SS against 420 ps;
+                            fab_clk skew 23.4 and 15.6 ps
+Margins                     all 7 pass: setup 7.07 and 31.78 ps at SS, hold 8.63 ps at FF,
+                            clock pin slew 48.36 ps at TT, slew 272.70 ps at FF
+==========================  ==================================================================

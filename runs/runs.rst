@@ -81,6 +81,7 @@ X7     synthesis       8e3527e     n/a       n/a        n/a       n/a       n/a 
 R5     global route    8f2461d     -27.8     -0.22      +8.0      0         not run  68772   10,550      reproduction_2.rst
 E3     ECO             c83b6ef..   +8.0      0.00       +10.0     0         not run  n/a     n/a         eco_margins_2.rst
 E4     swaps           76fd295     -2.6      -0.00      +5.7      0         0        n/a     n/a         eco_margins_2.rst
+R6     sign-off        8e3527e..   +7.1      0.00       +8.6      0         0        68641   10,547      release_1_1_r6.rst
 =====  ==============  ==========  ========  =========  ========  ========  =======  ======  ==========  ==========================
 
 A commit with a plus sign means the working tree after that commit, with changes that a
@@ -133,3 +134,7 @@ its synthesis was found to differ from R4's; its cells and area are those of pla
 Run E3 routed run R4's global route in R4's checkout and tried the ECO stage of the commit
 given on it three times; its columns are those of E2. Run E4 ran the threshold swaps of
 76fd295 on run R3's database after its full route.
+Run R6 is the release run of release 1.1, ``make signoff THREADS=8`` from a clean clone,
+up to the ECO at 8e3527e and from the ECO on at the commits that its record names, with
+its recorded sign-off run at dcd6bc5; its slack columns are sign-off's, its DRC column
+the deck's count, and its cells and area are those of placement.
