@@ -195,3 +195,37 @@ Clock tree                  core_clk skew 40.3 ps at SS and 30.5 ps at FF agains
 Margins                     all 7 pass: setup 7.07 and 31.78 ps at SS, hold 8.63 ps at FF,
                             clock pin slew 48.36 ps at TT, slew 272.70 ps at FF
 ==========================  ==================================================================
+
+The view checks (``make views-check``) passed: the LEF abstract against the layout, and
+each Liberty view within 3.5 ps of flat timing at SS, TT and FF
+(``runs/r6/views_check.txt``). ``make xprop`` passed on the synthesized netlist up to
+907.8 ns. The pass ended ``make signoff: a part failed``, from ``check-clock`` alone.
+
+6. Release sign-off
+===================
+
+Commit 0cdf9f0 adds the recorded ``runs/signoff.csv`` to dcd6bc5 and changes nothing else.
+In a clone of 0cdf9f0 beside the lock, with a copy of R6's build folder (the sign-off
+folder left out), ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` found every stage's
+inputs unchanged, wrote the same stage sums, and its sign-off run ended::
+
+  SIGNOFF PASS ipr: 30 passed; not applicable: frozen, antenna, levels, faults
+
+with ``PASS lock 3 of 3``, ``PASS rebuilt 4 of 4`` and ``PASS record 24 of 24``
+(``runs/r6/signoff_release_summary.txt``). Its own checks repeat those of section 5 on the
+same databases.
+
+7. Stage sums
+=============
+
+``runs/r6/stage_sums.txt`` holds the MD5 of every stage output of R6, from the synthesized
+netlist to the final database, DEF and netlist, so that a rerun shows the first stage at
+which it parts. Two runs of this machine that used R6's databases (the recorded pass and
+the release pass) wrote the same sums.
+
+8. Not run
+==========
+
+No clean rebuild of 0cdf9f0 from an empty build folder, and no run on another machine.
+The clock skew budget of 30 ps fails (section 5) and stays open. The full route after
+the ECO moved setup by 18 ps, which only the threshold swaps after it took back.
