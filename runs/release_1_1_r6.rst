@@ -212,8 +212,10 @@ inputs unchanged, wrote the same stage sums, and its sign-off run ended::
   SIGNOFF PASS ipr: 30 passed; not applicable: frozen, antenna, levels, faults
 
 with ``PASS lock 3 of 3``, ``PASS rebuilt 4 of 4`` and ``PASS record 24 of 24``
-(``runs/r6/signoff_release_summary.txt``). Its own checks repeat those of section 5 on the
-same databases.
+(``runs/r6/signoff_release_summary.txt``). The rest of the pass gave the results of
+section 5 on the same databases: scan shift, view checks and xprop passed, and the own
+checks failed on ``check-clock`` alone (core_clk skew 40.3 and 30.5 ps), so the pass
+ended ``make signoff: a part failed``.
 
 7. Stage sums
 =============
