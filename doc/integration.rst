@@ -423,9 +423,9 @@ reports are not copied to ``build/views``. The sign-off run writes its report to
 ``make ir-report RUN=name`` turns the sign-off run's output into the IPR Static IR Report,
 which gives the drop of each rail, the M9 feed pins and the worst region.
 
-The views committed now were built from the final layout of run R1, the layout of release
-1.0, in the frozen die of 233.28 um by 146.88 um. The sign-off command passes on that
-layout; the project's own targets that it misses are given in section 10.
+The views committed now were built from the final layout of run R6, the layout of release
+1.1 (commit 0cdf9f0), in the frozen die of 233.28 um by 146.88 um. The sign-off command
+passes on that layout; the project's own target that it misses is given in section 10.
 
 8.2 LEF abstract
 ----------------
@@ -501,17 +501,26 @@ The block does not support the following:
 * A memory built-in self-test. The SRAM arrays are not on a scan chain.
 * Constraints for capture. The SDC covers the func and shift modes only.
 
-Release 1.0 is the layout of run R1, on which the sign-off command gives SIGNOFF PASS.
-Two of the project's own targets, which are not limits of the sign-off, are missed and
-stay open; the README gives each with its figure:
+Release 1.1 (commit 0cdf9f0) is the layout of run R6, on which the sign-off command gives
+SIGNOFF PASS with the locked limits compared. It keeps the function, pins, outline, SRAM
+places and M7 reservation of release 1.0. One of the project's own targets, which is not a
+limit of the sign-off, is missed and stays open: the clock skew of ``core_clk``, 40.3 ps at
+SS and 30.5 ps at FF against the own budget of 30 ps. Setup and hold are signed off with
+the propagated clocks of this tree, and the port registers of ``core_clk`` lie within the
+sign-off's port skew limit, so the timing models' port arcs hold their arrivals.
 
-* the clock skew of ``core_clk``, 48.8 ps at SS and 30.9 ps at FF against the own budget
-  of 30 ps. Setup and hold are signed off with the propagated clocks of this tree. The
-  port registers of ``core_clk`` spread 24.6 ps at SS, within the sign-off's port skew
-  limit of 42.1 ps, and the timing models' port arcs hold their arrivals,
-* the starting utilization, 48.2% at placement against 46%, after the RTL changes that
-  followed the freeze in the fixed outline.
+The margins of run R6 are given in the following table. The SoC should not count on more.
 
-The following margins of run R1 are small, and the SoC should not count on more: setup
-at SS +0.23 ps, hold at FF +6.1 ps, the clock pin slew at TT 57.8 ps against 60 ps and the
-slew at FF 318.6 ps against 320 ps.
+=============================  ===========  ===========
+Figure                         Run R6       Limit
+=============================  ===========  ===========
+Setup slack at SS              +7.07 ps     0 ps
+Hold slack at FF               +8.63 ps     0 ps
+Clock pin slew at TT           48.4 ps      60 ps
+Slew at FF                     272.7 ps     320 ps
+Utilization at placement       45.2%        46% (own)
+Power at the workload          60.07 mW
+=============================  ===========  ===========
+
+Release 1.0 (the layout of run R1) had setup +0.23 ps at SS, hold +6.1 ps at FF and 48.2%
+utilization at placement. It stays buildable from its commit.
