@@ -51,7 +51,8 @@ proc kind {inst} {
     {^SDF}                          { return scan_flop }
     {^ICG}                          { return clock_gate }
     {^TIE(HI|LO)}                   { return tie }
-    {^(TAPCELL|FILLER|DECAP)}       { return tap }
+    {^TAPCELL}                      { return tap }
+    {^(FILLER|DECAP)}               { return fill }
     {^(BUF|INV|HB|CKINV)}           { return buffer }
     {^(N?AND[0-9]|N?OR[0-9]|XN?OR2|MAJI?x|FAx|HAx|AOI?[0-9]|OAI?[0-9]|A2O1A1|O2A1O1)} { return logic }
   }
@@ -107,8 +108,8 @@ proc lane_of {name} {
 }
 
 proc named_unit {name} {
-  if {[regexp {^(core_reset|fab_reset)\.} $name] || [regexp {\.gate$} $name]} {
-    return wrappers
+  if {[regexp {^(core_reset|fab_reset)\.} $name]} {
+    return reset_sync
   }
   if {[regexp {^(sched|ref_build|predict|recon|nbr_mem|line_swap)/} $name -> unit]} {
     return $unit
@@ -191,18 +192,52 @@ proc cone_lanes {inst} {
   return $mask
 }
 
-proc unit_of {inst} {
-  global in_sync lanes
-  if {[info exists in_sync($inst)]} {
-    return wrappers
+# ----------------------------------------------------------------------------
+# Unit of each cell
+# ----------------------------------------------------------------------------
+
+# The clock network takes the tree builder's buffers and dummy loads, the
+# leaf and SRAM clock buffers of cts.tcl, and any other buffer or inverter
+# that drives a clock net. Hold repair buffers keep the resizer's names (hold<N>) under
+# whichever unit they were inserted in.
+set clock_buffer_names {(^|/)(clkbuf_|clkload[0-9]+$)|_leaf_buffer[0-9]+$|_clock_buffer$|_split$}
+
+proc drives_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [set net [$iterm getNet]] ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return 1
+    }
   }
-  set name [$inst getName]
+  return 0
+}
+
+proc unit_of {inst} {
+  global in_sync lanes clock_buffer_names
+  set class [kind $inst]
+  set name  [$inst getName]
+  if {$class in {tap fill}} {
+    return $class
+  }
+  if {$class eq "clock_gate"} {
+    return clock_gates
+  }
+  if {$class eq "buffer"} {
+    if {[regexp $clock_buffer_names $name] || [drives_clock $inst]} {
+      return clock_tree
+    }
+    if {[regexp {(^|/)hold[0-9]+$} $name]} {
+      return hold
+    }
+  }
+  if {[info exists in_sync($inst)]} {
+    return reset_sync
+  }
   set unit [named_unit $name]
   if {$unit ne "predict"} {
     return $unit
   }
   set lane [lane_of $name]
-  if {$lane eq "" && [kind $inst] ni {flop scan_flop}} {
+  if {$lane eq "" && $class ni {flop scan_flop}} {
     set mask [cone_lanes $inst]
     for {set k 0} {$k < $lanes} {incr k} {
       if {$mask == (1 << $k)} {
@@ -218,8 +253,9 @@ proc unit_of {inst} {
 # ----------------------------------------------------------------------------
 
 set units {sched ref_build lane0 lane1 lane2 lane3 lane4 lane5 lane6 lane7
-           predict_common recon nbr_mem line_swap wrappers top}
-set classes {flop scan_flop reset_gate select logic clock_gate buffer tie tap}
+           predict_common recon nbr_mem line_swap reset_sync clock_tree clock_gates
+           hold tap fill top}
+set classes {flop scan_flop reset_gate select logic clock_gate buffer tie tap fill}
 
 array set area {}
 array set count {}
@@ -233,6 +269,7 @@ set macro_count      0
 set macro_area       0.0
 set lane_reach_count 0
 set lane_reach_area  0.0
+set clock_net_only   0
 
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -255,6 +292,9 @@ foreach inst [$block getInsts] {
     set lane_reach_area [expr {$lane_reach_area + $size}]
     incr lane_reach_count
   }
+  if {$unit eq "clock_tree" && ![regexp $clock_buffer_names [$inst getName]]} {
+    incr clock_net_only
+  }
   set area($unit,$class) [expr {$area($unit,$class) + $size}]
   incr count($unit,$class)
 }
@@ -270,7 +310,12 @@ array set unit_title {
   recon          {reconstruction (recon/)}
   nbr_mem        {neighbor memory (nbr_mem/)}
   line_swap      {line swap (line_swap/)}
-  wrappers       {reset synchronizers, clock-gate wrappers}
+  reset_sync     {reset synchronizers}
+  clock_tree     {clock tree buffers and inverters}
+  clock_gates    {clock gates (ICG*)}
+  hold           {hold buffers (hold<N>)}
+  tap            {taps (TAPCELL*)}
+  fill           {fill and decaps (FILLER*, DECAP*)}
   top            {rest of the top}
 }
 for {set k 0} {$k < $lanes} {incr k} {
@@ -285,7 +330,8 @@ array set class_title {
   clock_gate {clock gates (ICG*)}
   buffer     {buffers and inverters}
   tie        {tie cells}
-  tap        {taps and fill}
+  tap        {taps (TAPCELL*)}
+  fill       {fill and decaps (FILLER*, DECAP*)}
 }
 
 proc row_sum {array_name unit} {
@@ -321,6 +367,8 @@ puts $out "Area report, $stage stage, $input"
 puts $out "Lane rule: an anonymous cell under predict/ is in lane k when every register, SRAM pin or port that its output reaches through logic is in g_lane\[k\], else in the common rest"
 puts $out "Reset gate rule: a logic cell of a unit with an input on a net that a reset synchronizer drives through buffers and inverters alone"
 puts $out "Multiplexer rule: AO, OA, AOI and OAI cells with two or more product terms of two or more inputs"
+puts $out "Clock tree rule: buffers and inverters named clkbuf_*, clkload<N>, *_leaf_buffer<N>, *_clock_buffer or *_split, and any other that drives a clock net"
+puts $out "Clock gates, hold buffers (hold<N>), taps and fill are counted in rows of their own, wherever they stand in the hierarchy"
 puts $out "Areas are LEF footprints in um2. The [format %d $macro_count] SRAM macros ([format %.1f $macro_area] um2) are not in the totals."
 if {$stage eq "place"} {
   set core [$block getCoreArea]
@@ -342,6 +390,7 @@ foreach unit $units {
 puts $out [format "%-44s %8d %11.1f %6.1f%%" total $total_count $total_area 100.0]
 puts $out [format "Of the common rest, %d cells (%.1f um2) reach the registers of at least one lane." \
   $lane_reach_count $lane_reach_area]
+puts $out "$clock_net_only cells of the clock tree are found by their clock net alone. The power table, which sees names only, counts them in their units."
 puts $out ""
 
 puts $out $line
@@ -360,7 +409,7 @@ puts $out $line
 puts $out "Area by unit and class (um2)"
 puts $out $line
 set header [format "%-16s" unit]
-foreach title {flop scan reset mux logic icg buf tie tap total} {
+foreach title {flop scan reset mux logic icg buf tie tap fill total} {
   append header [format " %8s" $title]
 }
 puts $out $header
