@@ -202,7 +202,6 @@ module ipr_ref_build
       done_count   <= 2'd0;
       r1_valid     <= 1'b0;
       r2_valid     <= 1'b0;
-      step         <= 2'd0;
       r1_age       <= 2'd0;
     end else begin
       if (rb1_move) begin
@@ -230,9 +229,30 @@ module ipr_ref_build
       if (r2_free) begin
         r2_valid <= r1_move;
       end
-      if (step_go) begin
-        step <= step_last ? 2'd0 : step + 2'd1;
-      end
+    end
+  end
+
+  // Step counter. Besides the stage control, the step selects the filter's
+  // lanes and the DC operands, 264 four-way selects that the layout spreads
+  // over the whole unit. Each of those groups reads a copy of its own, placed
+  // beside its selects, and the keep attribute stops synthesis from merging
+  // the copies back into one.
+  logic [1:0] step_filter;
+  logic [1:0] step_dc_top;
+  logic [1:0] step_dc_left;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      step         <= 2'd0;
+      step_filter  <= 2'd0;
+      step_dc_top  <= 2'd0;
+      step_dc_left <= 2'd0;
+    end else if (step_go) begin
+      step         <= step_last ? 2'd0 : step + 2'd1;
+      step_filter  <= step_last ? 2'd0 : step + 2'd1;
+      step_dc_top  <= step_last ? 2'd0 : step + 2'd1;
+      step_dc_left <= step_last ? 2'd0 : step + 2'd1;
     end
   end
 
@@ -507,7 +527,7 @@ module ipr_ref_build
   assign ramp_chunk = r1_age != 2'd2 ? 2'd0 : step + 2'd1;
 
   // An 8x8 unit needs chunks 0 and 2 only.
-  assign chunk = r1_unit.unit.size == 2'd1 && step == 2'd1 ? 2'd2 : step;
+  assign chunk = r1_unit.unit.size == 2'd1 && step_filter == 2'd1 ? 2'd2 : step_filter;
 
   ipr_ref_filter #(
     .WIDTH (FILTER_WIDTH)
@@ -535,18 +555,15 @@ module ipr_ref_build
 
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      logic [4:0] index;
+      logic [4:0] index_top;
+      logic [4:0] index_left;
 
-      index = {step, 3'(i)};
-      if (6'(index) < (6'd4 << r1_unit.unit.size)) begin
-        dc_operand[i]     = 14'(r1_window[1 + 32'(index)]);
-        dc_operand[8 + i] = 14'(r1_window[35 + 32'(index)]);
-      end else begin
-        dc_operand[i]     = 14'd0;
-        dc_operand[8 + i] = 14'd0;
-      end
+      index_top  = {step_dc_top, 3'(i)};
+      index_left = {step_dc_left, 3'(i)};
+      dc_operand[i]     = 6'(index_top) < (6'd4 << r1_unit.unit.size) ? 14'(r1_window[1 + 32'(index_top)]) : 14'd0;
+      dc_operand[8 + i] = 6'(index_left) < (6'd4 << r1_unit.unit.size) ? 14'(r1_window[35 + 32'(index_left)]) : 14'd0;
     end
-    if (step == 2'd0) begin
+    if (step_dc_left == 2'd0) begin
       dc_operand[DC_STEP_SAMPLES]     = 14'(6'd4 << r1_unit.unit.size);
       dc_operand[DC_STEP_SAMPLES + 1] = 14'd0;
     end else begin

@@ -28,6 +28,7 @@ equiv_predict_mutation   := s/14'(slope\[1\]) << 2 : 14'd0/14'(slope[1]) << 3 : 
 equiv_ref_build_top       := ipr_ref_build
 equiv_ref_build_files     := ipr_pkg.sv ipr_ref_csa.sv ipr_ref_filter.sv ipr_ref_subst.sv ipr_ref_build.sv
 equiv_ref_build_unmatched := u_filter.strong_active u_filter.filtered chunk_filtered
+equiv_ref_build_pairs     := step step_filter step step_dc_top step step_dc_left
 equiv_ref_build_mutated   := ipr_ref_filter.sv
 equiv_ref_build_mutation  := s/strong_allowed \&\& strong_flat;/strong_flat;/
 
