@@ -6,7 +6,8 @@
 // Checks bound into the reference builder
 // ----------------------------------------------------------------------------
 // The count of units whose words are all in never reaches 2, so its bit 1
-// stays 0. The neighbor memory rules sit here beside the count of units
+// stays 0, and the copies of the step counter hold the step in every cycle
+// after reset. The neighbor memory rules sit here beside the count of units
 // still collecting words: a unit starts only while fu_ready is high, and
 // each started unit gives one fw_done in a later cycle.
 module ref_done_props (
@@ -15,7 +16,11 @@ module ref_done_props (
   input logic       fu_start,
   input logic       fu_ready,
   input logic       fw_done,
-  input logic [1:0] done_count
+  input logic [1:0] done_count,
+  input logic [1:0] step,
+  input logic [1:0] step_filter,
+  input logic [1:0] step_dc_top,
+  input logic [1:0] step_dc_left
 );
 
   logic [2:0] collecting;
@@ -40,6 +45,7 @@ module ref_done_props (
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (!done_count[1]);
+      assert (step_filter == step && step_dc_top == step && step_dc_left == step);
     end
   end
 
@@ -92,12 +98,16 @@ module ref_done_env
   );
 
   bind ipr_ref_build ref_done_props props (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .fu_start   (fu_start),
-    .fu_ready   (fu_ready),
-    .fw_done    (fw_done),
-    .done_count (done_count)
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .fu_start     (fu_start),
+    .fu_ready     (fu_ready),
+    .fw_done      (fw_done),
+    .done_count   (done_count),
+    .step         (step),
+    .step_filter  (step_filter),
+    .step_dc_top  (step_dc_top),
+    .step_dc_left (step_dc_left)
   );
 
   always_ff @(posedge clk) begin

@@ -235,7 +235,7 @@ check, and
 | `make views`        | Hand-off views under `build/views/`: GDS, LEF, Liberty, netlists, SPEF, SDC |
 | `make views-check`  | LEF abstract against the layout, each Liberty model against flat timing     |
 | `make xprop`        | Four-state simulation of the netlist through reset (Icarus)                 |
-| `make formal`       | SBY proofs of the done count and of the reset synchronizers                 |
+| `make formal`       | SBY proofs of the done count, the step copies and the reset synchronizers   |
 | `make formal-mutated` | The same proofs on broken copies, which must fail                         |
 | `make equiv-rtl`    | Yosys proofs that the changed units equal their RTL at `EQUIV_BASE`         |
 | `make equiv-rtl-mutated` | The same proofs on broken copies, which must fail                      |
