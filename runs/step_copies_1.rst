@@ -84,9 +84,9 @@ commit 7a651d2. It passed, with one survivor in the new copies::
   survivor 4 (all): rtl/ipr_ref_build.sv:246: bit 0 of a constant inverted in
   'if (!rst_n) begin', in the logic of ref_build.step_filter
 
-That mutant resets the filter's copy to 1, which the next step puts right. The bench
-misses it because the first unit after each of its resets that takes an RB2 step writes
-nothing that depends on the filter's chunk. The bench is locked, so the answer is the
+That mutant resets the filter's copy to 1, which the first RB2 step after the reset puts
+right. Why that step's result does not reach the bench's checks was not traced. The bench
+is locked, so the answer is the
 proof ``make formal``, which now also asserts that every copy equals the step in each
 cycle after reset (``tests/formal/ref_done.sv``). It passes on the RTL (abc pdr, 145 s) and
 fails on a copy with that mutant within three cycles (``make formal-mutated``, task
