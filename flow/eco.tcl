@@ -590,6 +590,9 @@ foreach inst [concat $resized $inserted] {
   dpl::set_padding_inst $inst 1 1
 }
 set locked {}
+foreach inst [concat $resized $inserted] {
+  set location_legal([$inst getName]) [$inst getLocation]
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![info exists movable([$inst getName])]} {
     $inst setPlacementStatus LOCKED
@@ -603,6 +606,67 @@ foreach inst $locked {
 check_placement -verbose
 restore_extracted
 
+# Slack of the legal ECO, which the route is held to
+timing_summary $summary legal
+foreach {mode value} {func 0 shift 1} {
+  set_case_analysis $value [get_ports scan_en]
+  odb::dbDoubleProperty_create $block eco_setup_ss_$mode [sta::worst_slack -scene ss -max]
+  odb::dbDoubleProperty_create $block eco_hold_ff_$mode [sta::worst_slack -scene ff -min]
+}
+unset_case_analysis [get_ports scan_en]
+
+# Displacement of the changed cells in legalization, and no other cell moved
+set moved 0
+set displacement_sum 0.0
+set displacement_max 0.0
+set unchanged_moved 0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists location_legal($name)]} {
+    lassign $location_legal($name) x_before y_before
+    lassign [$inst getLocation] x_after y_after
+    set distance [expr {(abs($x_after - $x_before) + abs($y_after - $y_before)) / double($dbu)}]
+    if {$distance > 0} {
+      incr moved
+      set displacement_sum [expr {$displacement_sum + $distance}]
+      set displacement_max [expr {max($displacement_max, $distance)}]
+    }
+  } elseif {[info exists location_before($name)] && [$inst getLocation] ne $location_before($name)} {
+    incr unchanged_moved
+    puts "eco: unchanged cell $name moved"
+  }
+}
+if {$unchanged_moved} {
+  error "eco: legalization moved $unchanged_moved cells that the ECO did not change"
+}
+odb::dbIntProperty_create $block eco_cells_moved $moved
+
+# Changed cells with their boxes in um, for the picture of the ECO
+set handle [open $reports/eco_cells.tsv w]
+chan puts $handle "kind\tcell\tmaster\tx0\ty0\tx1\ty1"
+set die [$block getDieArea]
+chan puts $handle [format "die\tipr\t-\t%.3f\t%.3f\t%.3f\t%.3f" \
+  [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+  [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach {kind instances} [list macro $macros resized $resized swapped $swapped inserted $inserted] {
+  foreach inst $instances {
+    set box [$inst getBBox]
+    chan puts $handle [format "%s\t%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f" $kind [$inst getName] [[$inst getMaster] getName] \
+      [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+  }
+}
+chan close $handle
+puts [format "eco: legalization moved %d of %d changed cells, %.2f um on average and %.2f um at most; no other cell moved" \
+  $moved [array size location_legal] [expr {$moved ? $displacement_sum / $moved : 0.0}] $displacement_max]
+
 # ----------------------------------------------------------------------------
 # Wires of changed nets
 # ----------------------------------------------------------------------------
@@ -610,12 +674,7 @@ restore_extracted
 # A net loses its wires when its pins changed, or when a cell on it was
 # resized or moved. Threshold swaps keep the pin shapes, so their nets keep
 # their wires.
-set moved 0
 foreach inst [concat $resized $inserted] {
-  set name [$inst getName]
-  if {[info exists location_before($name)] && [$inst getLocation] ne $location_before($name)} {
-    incr moved
-  }
   foreach pin [$inst getITerms] {
     set net [$pin getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -655,22 +714,20 @@ puts "changed cells moved: $moved, nets touched: [array size touched], wires rem
 # Global route of the changed nets
 # ----------------------------------------------------------------------------
 
-# The global router drops the wires of every net on a swapped cell, and
-# threshold swaps keep their pin shapes. Those wires are set aside over
-# its route and put back, so that an ECO of swaps alone leaves a routed
-# database. Otherwise the next stage routes the whole design again.
+# The global router drops the wires of every net that it finds changed,
+# and that includes the nets of a cell whose master was tried and put back
+# (58 nets in run E5), and of threshold swaps, which keep their pin shapes.
+# The wires of every net that the ECO did not touch are therefore set aside
+# over its route and put back, so that the next stage routes the touched
+# nets alone.
 set set_aside {}
-foreach inst $swapped {
-  foreach pin [$inst getITerms] {
-    set net [$pin getNet]
-    if {$net eq "NULL" || [$net isSpecial] || [info exists touched([$net getName])]
-        || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set wire [$net getWire]
-    odb::dbWire_detach $wire
-    lappend set_aside $net $wire
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [info exists touched([$net getName])] || [$net getWire] eq "NULL"} {
+    continue
   }
+  set wire [$net getWire]
+  odb::dbWire_detach $wire
+  lappend set_aside $net $wire
 }
 puts "wires set aside over the global route: [expr {[llength $set_aside] / 2}]"
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_route.tcl : full detailed route after the ECO
+# eco_route.tcl : detailed route of the nets that the ECO changed
 # ============================================================================
 
 source flow/platform.tcl
@@ -37,66 +37,140 @@ read_sdc constraints/ipr_func.sdc
 read_constraints constraints/ipr_func_scan.sdc
 
 # ----------------------------------------------------------------------------
-# Nets without wires
+# Wires before the route
 # ----------------------------------------------------------------------------
 
-proc unrouted_nets {} {
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] eq "NULL"
-        && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-      incr count
+# A net counts as routed again when its shapes differ after the route. The
+# router writes every wire back in a code of its own, so shapes are compared,
+# not the code (run E5: 1,278 kept nets differed in code, 77 in shapes).
+set path_iterator [odb::dbWirePathItr]
+set wire_path     [odb::dbWirePath]
+set path_shape    [odb::dbWirePathShape]
+
+proc wire_signature {wire} {
+  global path_iterator wire_path path_shape
+  set shapes {}
+  $path_iterator begin $wire
+  while {[$path_iterator getNextPath $wire_path]} {
+    while {[$path_iterator getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set layer [[$shape getTechVia] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      lappend shapes "$layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]"
     }
   }
-  return $count
+  return [lsort -unique $shapes]
 }
 
-set unrouted [unrouted_nets]
-puts "eco route: $unrouted nets without wires"
+set signal_nets 0
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  incr signal_nets
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    lappend unrouted [$net getName]
+  } else {
+    set signature_before([$net getName]) [wire_signature $wire]
+  }
+}
+puts "eco route: [llength $unrouted] of $signal_nets signal nets without wires"
 
 # ----------------------------------------------------------------------------
-# Full detailed route
+# Route of the changed nets
 # ----------------------------------------------------------------------------
 
-# The ECO leaves the nets that it changed without wires. A route of only
-# those nets keeps every other wire, but the router still visits the whole
-# die in each iteration: on run F11's routed database, with 815 nets
-# unrouted after the ECO, its first iteration took 30 minutes and left
-# 4,902 violations, and its second was at 2,471 after 20 minutes (run E2),
-# where a full route of this layout reaches zero in about 110 minutes (runs
-# R1, F6, F9). Every signal wire is therefore removed, and the whole design
-# is routed again from the global routes, which the database keeps, as the
-# detailed route stage does. The ECO leaves 3 ps of setup and hold above
-# the final margin for this route, and the threshold swaps of the next
-# stage close what it takes on the extracted wires. An ECO that changed no
-# wire leaves the routed database as it stands.
+# The ECO leaves the nets that it changed without wires and every other
+# net routed. The router then keeps the routed nets in its first three
+# iterations and routes only the open ones, and later iterations rip up
+# what lies at a violation. A pin without an access point stops the router
+# (DRT-1231). The wires of that pin's net are then removed as well and the
+# route starts again, at most three times.
 set_routing_layers -signal ${signal_layer_bottom}-${signal_layer_top} -clock M4-${signal_layer_top}
 set route_seconds 0
 set iterations {}
 set violations "not rerouted"
-if {$unrouted == 0} {
+set access_nets {}
+set attempts 0
+if {[llength $unrouted] == 0} {
   puts "eco route: the ECO changed no wire, the database stands as routed"
 } else {
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
+  set route_start [clock seconds]
+  while 1 {
+    incr attempts
+    set failed [catch {tee -variable route_log "detailed_route -output_drc $reports/eco_route_drc.rpt \
+      -or_seed 1 -drc_report_iter_step 1 -verbose 1"} message]
+    set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
+    lappend iterations [lmap {line count} $counts {set count}]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
+    if {![llength $pins] || $attempts == 3} {
+      error "eco route: the router stopped ($message)"
+    }
+    foreach {line pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL"} {
+        set iterm [$block findITerm [string map {[ \\[ ] \\]} $pin]]
+      }
+      if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL"} {
+        error "eco route: no net on the pin $pin without access"
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend access_nets [$net getName]
+      puts "eco route: pin $pin without access, wires of [$net getName] removed"
     }
   }
-  puts "eco route: wires of $destroyed nets removed"
-  set route_start [clock seconds]
-  tee -variable route_log "detailed_route -output_drc $reports/eco_route_drc.rpt \
-    -or_seed 1 -drc_report_iter_step 5 -verbose 1"
   set route_seconds [expr {[clock seconds] - $route_start}]
-  set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
-  if {![llength $counts]} {
+  set violations [lindex $iterations end end]
+  if {$violations eq ""} {
     error "eco route: no violation count in the router's log"
   }
-  set iterations [lmap {line count} $counts {set count}]
-  set violations [lindex $counts end]
   puts "eco route: detailed route in $route_seconds s, $violations violations"
 }
+
+# ----------------------------------------------------------------------------
+# Nets routed again
+# ----------------------------------------------------------------------------
+
+set access_nets [lsort -unique $access_nets]
+set router_nets {}
+foreach name [array names signature_before] {
+  set net [$block findNet $name]
+  if {[lsearch -exact $access_nets $name] >= 0} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [wire_signature $wire] ne $signature_before($name)} {
+    lappend router_nets $name
+  }
+}
+set changed_by_router [llength $router_nets]
+
+# Nets routed again with the boxes of their pins in um, for the picture of
+# the ECO
+set dbu [$block getDbUnitsPerMicron]
+set handle [open $reports/eco_route_nets.tsv w]
+chan puts $handle "cause\tnet\tx0\ty0\tx1\ty1"
+foreach {cause names} [list eco $unrouted access $access_nets router $router_nets] {
+  foreach name $names {
+    set box [[$block findNet $name] getTermBBox]
+    chan puts $handle [format "%s\t%s\t%.3f\t%.3f\t%.3f\t%.3f" $cause $name \
+      {*}[lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]]
+  }
+}
+chan close $handle
+set routed_again [expr {[llength $unrouted] + [llength $access_nets] + $changed_by_router}]
+puts [format "eco route: %d of %d signal nets routed again (%d changed by the ECO, %d for pin access, %d by the router)" \
+  $routed_again $signal_nets [llength $unrouted] [llength $access_nets] $changed_by_router]
 
 # The database is written ahead of the checks, so that no later failure
 # costs the route.
@@ -130,6 +204,23 @@ foreach {mode value} {func 0 shift 1} {
 }
 set_case_analysis 0 [get_ports scan_en]
 
+# Change against the legal ECO's own figures
+foreach {mode value} {func 0 shift 1} {
+  set_case_analysis $value [get_ports scan_en]
+  set line [format "change against the ECO, %-5s" $mode]
+  foreach {check scene kind} {setup ss max hold ff min} {
+    set property [odb::dbDoubleProperty_find $block eco_${check}_${scene}_$mode]
+    if {$property eq "NULL"} {
+      error "eco route: the database does not give the ECO's $check slack in mode $mode"
+    }
+    set ours [sta::worst_slack -scene $scene -$kind]
+    append line [format "  %s %s %.1f -> %.1f ps (%+.1f)" $check [string toupper $scene] \
+      [$property getValue] $ours [expr {$ours - [$property getValue]}]]
+  }
+  puts $summary $line
+}
+set_case_analysis 0 [get_ports scan_en]
+
 tee -quiet -variable slew_report "report_check_types -max_slew -scenes ff -digits 1"
 if {![regexp {\n(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-?[0-9.]+ \((?:MET|VIOLATED)\)} $slew_report -> pin limit slew]} {
   error "eco route: no slew check at FF"
@@ -150,8 +241,18 @@ foreach pin [all_registers -clock_pins] {
 }
 puts $summary [format "route  clock pin slew at TT %.1f ps at %s" $clock_slew $clock_pin]
 
+puts $summary [format "nets routed again  %d of %d signal nets: %d changed by the ECO, %d for pin access, %d by the router" \
+  $routed_again $signal_nets [llength $unrouted] [llength $access_nets] $changed_by_router]
+set property [odb::dbIntProperty_find $block eco_cells_moved]
+if {$property eq "NULL"} {
+  error "eco route: the database does not give the cells that the ECO moved"
+}
+puts $summary "cells moved by the ECO  [$property getValue] changed cells, no other"
+puts $summary "router attempts  $attempts"
 puts $summary "router violations after the eco route  $violations"
-puts $summary "router violations by iteration  [join $iterations { }]"
+foreach attempt_counts $iterations {
+  puts $summary "router violations by iteration  [join $attempt_counts { }]"
+}
 puts $summary "eco route run time  [expr {[clock seconds] - $start}] s, detailed route $route_seconds s"
 close $summary
 

@@ -49,7 +49,7 @@ endef
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: area-report-final power-by-unit stage-sums synth floorplan pdn scan place-global place scan-stitch scan-shift cts route-global route-detail eco eco-route eco-vt fill gds report-final flow-final flow-ci check-floorplan ir-floorplan layout-png flow-clean
+.PHONY: area-report-final power-by-unit stage-sums synth floorplan pdn scan place-global place scan-stitch scan-shift cts route-global route-detail eco eco-route eco-vt fill gds report-final flow-final flow-ci check-floorplan ir-floorplan layout-png eco-png flow-clean
 
 synth:
 	$(call flow_stage,synth,$(FLOW_BUILD)/1_synth.v,\
@@ -224,6 +224,11 @@ ir-floorplan: place
 layout-png: fill
 	$(OPENROAD) flow/layout_png.tcl
 
+# Cells that the ECO changed and nets that its route gave new wires
+eco-png: eco-route
+	klayout -b -r flow/eco_png.py -rd cells=$(FLOW_BUILD)/reports/eco_cells.tsv \
+	  -rd nets=$(FLOW_BUILD)/reports/eco_route_nets.tsv -rd image=$(FLOW_BUILD)/eco.png -rd width=720
+
 # MD5 of every stage's output, for the run record, so that a rerun on
 # another machine shows the first stage at which it parts.
 STAGE_OUTPUTS := 1_synth.v 2_floorplan.odb 3_pdn.odb 4_scan.odb 5_global.odb 6_detail.odb \
@@ -265,7 +270,7 @@ area-report-place:
 	  $(OPENROAD) flow/area_report.tcl > $(AREA_REPORTS)/area_place.log 2>&1 \
 	  || { tail -5 $(AREA_REPORTS)/area_place.log; exit 1; }
 
-# The same on the final database, fill and taps in the top's row
+# The same on the final database
 area-report-final:
 	@mkdir -p $(AREA_REPORTS)
 	AREA_STAGE=place AREA_INPUT=$(FLOW_BUILD)/final/ipr.final.odb AREA_REPORT=$(AREA_REPORTS)/area_final.txt \
