@@ -82,6 +82,10 @@ R5     global route    8f2461d     -27.8     -0.22      +8.0      0         not 
 E3     ECO             c83b6ef..   +8.0      0.00       +10.0     0         not run  n/a     n/a         eco_margins_2.rst
 E4     swaps           76fd295     -2.6      -0.00      +5.7      0         0        n/a     n/a         eco_margins_2.rst
 R6     sign-off        8e3527e..   +7.1      0.00       +8.6      0         0        68641   10,547      release_1_1_r6.rst
+F13    ECO             1465ba7+    +8.1      0.00       +6.2      0         0        68641   10,547      eco_route_incremental_1.rst
+P15    global route    7a651d2     -8.0      -0.02      +8.1      0         not run  68322   10,522      step_copies_1.rst
+M6     RTL             7a651d2     n/a       n/a        n/a       n/a       n/a      n/a     n/a         step_copies_1.rst
+E5     ECO route       60ceaab+    +1.8      0.00       +6.2      n/a       0        n/a     n/a         eco_route_incremental_1.rst
 =====  ==============  ==========  ========  =========  ========  ========  =======  ======  ==========  ==========================
 
 A commit with a plus sign means the working tree after that commit, with changes that a
@@ -138,3 +142,10 @@ Run R6 is the release run of release 1.1, ``make signoff THREADS=8`` from a clea
 up to the ECO at 8e3527e and from the ECO on at the commits that its record names, with
 its recorded sign-off run at dcd6bc5; its slack columns are sign-off's, its DRC column
 the deck's count, and its cells and area are those of placement.
+Run F13 is main's flow at 1465ba7 from an empty build folder up to the ECO, whose stage
+outputs up to the routed database equal R6's; its columns are the ECO's after the repair,
+with the router's count of its detailed route, and its cells and area are those of
+placement. Run P15 took the step copies of 7a651d2 to global route with 4 threads; its
+cells are those of placement. Run M6 is the mutant run on 7a651d2. Run E5 routed F13's
+ECO with the route stage of 60ceaab before two of its changes; its columns are its own
+extraction after the route.
