@@ -547,4 +547,66 @@ table with their fixes. The last column gives the state at the time of writing.
        each run. Since commit 8e3527e it is mapped as a selection, and three runs give one
        netlist (run X7, runs/reproduction_2.rst). Release run R6 records its stage sums
        (runs/r6/stage_sums.txt) and signs off with 7.07 ps of setup and 8.63 ps of hold
-       margin; a clean rebuild on another machine has not been run
+       margin. A clean rebuild of its flow inputs on another machine of the same kind
+       wrote R6's stage sums at every stage and signed off (section 6); closed
+
+6. Review of release 1.1
+========================
+
+Release 1.1 (run R6) and a clean rebuild of its flow inputs on another machine of the same
+kind were reviewed against the requirements. The rebuild wrote the stage sums of R6 at
+every stage and signed off with the same figures. The four findings are given in the
+following table with their fixes. The last column gives the state at the time of writing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 30 27 22 8
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Available
+   * - H-1
+     - High
+     - The ECO stage changes a few hundred cells, but the stage after it removes the wires
+       of every signal net and routes the whole block again. In run R6 that route took
+       5,590 s and took setup at SS from the ECO's +8.1 ps to -9.9 ps, so the last 17 ps
+       of the closure came from the threshold swaps after it, and no later ECO could keep
+       the signed-off wiring.
+     - Route only the nets that the ECO touched, keep every other wire, move no cell that
+       the ECO did not change, and report the nets routed again, the cells moved, the
+       router's violations by iteration and its run time.
+     - ECO route summary of the next release run; run E5 on release 1.1's databases
+     - Commit 60ceaab; run E5 on release 1.1's ECO: 1,012 of 72,572 nets routed again,
+       zero violations, 2,849 s, hold unchanged, setup -6.3 ps on the step family
+       (runs/eco_route_incremental_1.rst); the 3 ps target open until a release run
+       meets it
+   * - H-2
+     - Medium
+     - The route after the ECO took 18 ps from the paths of ``ref_build/step[0]``, whose
+       buffer tree reached about 100 select legs over the whole unit.
+     - Give the filter's lane selects and the DC operand selects copies of the step
+       counter of their own, proven equal to it.
+     - Run P15 at placement and global route; ``make equiv-rtl``; ``make formal``
+     - Commit 7a651d2; run P15: the step's loads from about 100 to 10, worst slack
+       through it +9.4 to +24.6 ps at placement (runs/step_copies_1.rst); the route
+       after the ECO not yet run on it
+   * - H-3
+     - Low
+     - The integration notes, section 10, still described release 1.0 as the current
+       layout.
+     - Give the figures of the release that the notes describe, named by commit.
+     - Integration notes, sections 8.1 and 10
+     - Now
+   * - H-4
+     - Low
+     - The tables by unit at the end of the flow put the clock tree, the hold buffers,
+       taps and fill into one row of the top (131,972 cells, 17,229.4 um2 and 5.5 mW in
+       run R6).
+     - Give the clock network, the hold buffers, taps and fill rows of their own in the
+       area report and the power table, at placement and at the end of the flow.
+     - ``make area-report``, ``make area-report-final``, ``make power-by-unit``
+     - Commit d8af9d2; measured at placement and global route, not yet on a final
+       database

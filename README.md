@@ -171,6 +171,13 @@ Closed in release 1.1, each with its run or test:
   are out of the flow, and every release run records its stage sums (runs/r6/).
 - Review findings G-1 to G-7 (doc/design_review.rst, section 5).
 
+Closed on main since release 1.1:
+- Integration notes (H-3): sections 8.1 and 10 give release 1.1's views and margins,
+  named by commit.
+- Tables by unit (H-4): `make area-report`, `make area-report-final` and
+  `make power-by-unit` give the clock tree, the clock gates, the hold buffers, taps and
+  fill rows of their own.
+
 Open:
 - Clock skew: core_clk 40.3 ps at SS and 30.5 ps at FF in run R6 against the own 30 ps,
   down from 48.8 and 30.9 ps in release 1.0; fab_clk 23.4 and 15.6 ps pass. The own
@@ -179,14 +186,30 @@ Open:
   runs/cts_leaves_1.rst to runs/cts_leaves_3.rst). Setup and hold are signed off with
   the propagated clocks of the real tree, so the skew costs slack that the closure has
   already paid, not a failure.
-- The full route after the ECO still moves setup. In run R3 it moved setup at SS by
-  0.5 ps; in run R6 it took the ECO's +8.1 ps to -9.9 ps on paths from
-  `ref_build/step[0]` through a net of 44 loads, and the threshold swaps after the route
-  took it back to +7.07 ps with 8 cells. The ECO's 8 ps target covers 3 ps of route
-  movement, so the closure of R6 rests on those swaps.
-- A clean rebuild of release 1.1 on another machine has not been run. R6's databases
-  come from one run on this machine; the stage sums in runs/r6/stage_sums.txt show where
-  a rerun parts from them.
+- Route after the ECO (H-1): the ECO now keeps the wire of every net that it does not
+  touch, and its route stage routes the open nets alone (commit 60ceaab). On release
+  1.1's ECO (run E5) it gave 1,012 of 72,572 nets new wires, ended at zero violations in
+  2,849 s against 5,590 s for the full route, and kept hold at FF, but setup at SS moved
+  by -6.3 ps against the ECO's 3 ps allowance, on the step family of the reference
+  builder (runs/eco_route_incremental_1.rst). The two iterations that keep the routed
+  nets each take 20 minutes, whatever the size of the change.
+- Step fanout (H-2): the reference builder's step counter has copies for the filter's
+  lane selects and the DC operand selects (commit 7a651d2, run P15), proven equal to it
+  by `make equiv-rtl` and `make formal`. No release run has taken it through the route
+  yet.
+- Release 1.2 has not been built. Until then, main's flow (step copies, ECO route of the
+  changed nets) is not the flow of any signed-off layout, and release 1.1 is built from
+  its own commit.
+
+Reproduction of release 1.1: `make signoff THREADS=8` in a clean checkout of main at
+1465ba7, whose flow inputs are those of 0cdf9f0, from an empty build folder beside the
+lock on another machine of the same kind (15 cores, 48 GiB) wrote the MD5 sum of
+runs/r6/stage_sums.txt at every stage from `1_synth.v` to `final/ipr.final.v`. Its
+sign-off run ended `SIGNOFF PASS ipr: 30 passed; not applicable: frozen, antenna,
+levels, faults`, with lock, rebuilt and record passed (setup +7.065 ps at SS, hold
++8.627 ps), and every own check passed except check-clock, so `make signoff` exited
+non-zero on that listed item alone. Run F13 on this machine repeated the sums up to the
+routed database.
 
 ## Layout of the repository
 
@@ -242,6 +265,7 @@ check, and
 | `make loop-report`  | Reconstruct-to-predict loop of every unit size and component (simulation)   |
 | `make ir-report RUN=...` | IR report (runs/ir_report.rst) from a finished sign-off run            |
 | `make layout-png`   | The layout picture from the final DEF                                       |
+| `make eco-png`      | The cells that the ECO changed and the nets that its route gave new wires   |
 | `make area-report`  | Area and cells by unit and cell class at synthesis and at placement         |
 | `make area-report-final` | The same on the final database                                         |
 | `make power-by-unit` | The sign-off run's power by unit                                          |
