@@ -581,8 +581,8 @@ following table with their fixes. The last column gives the state at the time of
      - ECO route summary of the next release run; run E5 on release 1.1's databases
      - Commit 60ceaab; run E5 on release 1.1's ECO: 1,012 of 72,572 nets routed again,
        zero violations, 2,849 s, hold unchanged, setup -6.3 ps on the step family
-       (runs/eco_route_incremental_1.rst); the 3 ps target open until a release run
-       meets it
+       (runs/eco_route_incremental_1.rst). Run F14 failed at 761 violations after a
+       retry in the same session (runs/eco_route_incremental_2.rst); open
    * - H-2
      - Medium
      - The route after the ECO took 18 ps from the paths of ``ref_build/step[0]``, whose
@@ -591,8 +591,9 @@ following table with their fixes. The last column gives the state at the time of
        counter of their own, proven equal to it.
      - Run P15 at placement and global route; ``make equiv-rtl``; ``make formal``
      - Commit 7a651d2; run P15: the step's loads from about 100 to 10, worst slack
-       through it +9.4 to +24.6 ps at placement (runs/step_copies_1.rst); the route
-       after the ECO not yet run on it
+       through it +9.4 to +24.6 ps at placement (runs/step_copies_1.rst); gone from the
+       worst paths after run F14's ECO route, which did not finish clean; open until a
+       release run
    * - H-3
      - Low
      - The integration notes, section 10, still described release 1.0 as the current

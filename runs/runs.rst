@@ -86,6 +86,8 @@ F13    ECO             1465ba7+    +8.1      0.00       +6.2      0         0   
 P15    global route    7a651d2     -8.0      -0.02      +8.1      0         not run  68322   10,522      step_copies_1.rst
 M6     RTL             7a651d2     n/a       n/a        n/a       n/a       n/a      n/a     n/a         step_copies_1.rst
 E5     ECO route       60ceaab+    +1.8      0.00       +6.2      n/a       0        n/a     n/a         eco_route_incremental_1.rst
+F14    ECO route       fdb6527     +8.1      0.00       +5.0      0         761      68322   10,522      eco_route_incremental_2.rst
+E6     ECO route       60ceaab     n/a       n/a        n/a       0         2517     n/a     n/a         eco_route_incremental_2.rst
 =====  ==============  ==========  ========  =========  ========  ========  =======  ======  ==========  ==========================
 
 A commit with a plus sign means the working tree after that commit, with changes that a
@@ -149,3 +151,8 @@ placement. Run P15 took the step copies of 7a651d2 to global route with 4 thread
 cells are those of placement. Run M6 is the mutant run on 7a651d2. Run E5 routed F13's
 ECO with the route stage of 60ceaab before two of its changes; its columns are its own
 extraction after the route.
+Run F14 took P15's build on through the ECO route of 60ceaab, whose route stopped at 761
+violations; its columns are its extraction of that unfinished route, its DRC column the
+router's count, and its cells and area those of placement. Run E6 routed F13's ECO with
+guides from a full global route; its DRC column gives the router's count after its first
+iteration, and its later iterations are not recorded.

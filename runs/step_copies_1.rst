@@ -72,8 +72,9 @@ Cells at placement                         68,641        68,322
 
 The worst placement path of run P15 (-3.0 ps with ideal clocks) runs from
 ``predict/ps_dc_sum[6]`` to the lanes' ``pi_base`` registers, a family that the tree stage
-closes in every run. It is not on the step. P15 was not routed in detail; how its paths
-move in the route after the ECO is for the next release run.
+closes in every run. It is not on the step. Run F14 took P15's build on through the ECO
+(runs/eco_route_incremental_2.rst): the step family is gone from the worst paths after the
+ECO's route, but that route did not finish clean, so the release run gives the result.
 
 5. Mutants
 ==========

@@ -1,0 +1,89 @@
+.. ============================================================================
+.. eco_route_incremental_2.rst : ECO route trials after run E5
+.. ============================================================================
+
+=====================================================
+Runs F14 and E6: ECO route trials after run E5
+=====================================================
+
+1. What was run
+===============
+
+Run F14 is run P15's build folder taken on from global route: ``make route-detail
+THREADS=6``, then ``make views THREADS=8`` with the ECO and route stages of commit
+60ceaab. Its flow equals main's at fdb6527 in every stage script, so it holds the step
+copies of 7a651d2, the ECO that sets aside every untouched wire, and the route of the
+changed nets. It is a trial, not a release run: its stages up to global route ran with 4
+threads.
+
+Run E6 took run F13's ECO database (section 1 of runs/eco_route_incremental_1.rst), set
+aside every wire, ran a full global route of all nets with the settings of the
+global-route stage (40 s, no overflow), put the wires back and ran the route stage of
+60ceaab with 6 threads. It tests whether guides that know the kept wires give the ECO's
+nets fewer violations than the incremental global route, which sees an empty die.
+
+2. Run F14
+==========
+
+The ECO changed fewer cells than on release 1.1, and no cell that it did not change
+moved. Its figures are given in the following table.
+
+==============================================  ============
+Figure                                          Run F14
+==============================================  ============
+Cells resized                                   37
+Cells swapped in threshold                      289
+Buffers inserted (284 hold, 2 design)           286
+Changed cells that legalization moved           298 of 323, 0.46 um mean, 9.53 um at most
+Nets touched, wires removed                     647, 361 (57 clock leaves)
+Wires set aside over the ECO's global route     71,347
+Setup at SS, func, legal ECO                    +8.1 ps
+Hold at FF, func, legal ECO                     +7.8 ps
+==============================================  ============
+
+The router's first attempt stopped in its first iteration::
+
+  [ERROR DRT-1231] Pin sched/window.bank_address_n\[294\]_reg/D does not have access point
+  eco route: pin sched/window.bank_address_n\[294\]_reg/D without access, wires of net11013 removed
+
+The stage removed that net's wires and called the router again in the same session, as
+it is written to. The second attempt went 2,102, 869, 842 and then stayed at 761
+violations through iteration 64, where the router stops, so the stage failed after
+4,054 s::
+
+  router violations by iteration  2102 869 842 761 761 761 761 ... 761
+  Error: eco_route.tcl, 267 eco route: 761 router violations remain
+
+The 761 violations are all new wires against kept ones or against each other (638 new
+against kept away from the changed cells, 57 at them, 65 new against new), mostly M2 and
+M3 shorts and end-of-line keep-outs, the same kinds as in run E5, where the same router
+cleared them in five iterations. That the second attempt changed nothing from its fourth
+iteration on points to the router's state after a failed call in the same session, not to
+the layout. This was not traced further. The route stage must therefore run each attempt in
+a session of its own, from a written database.
+
+On its unfinished route, with 71 kept nets routed again (719 of 71,994 in all), setup at
+SS stayed at +8.1 ps in both modes and hold at FF moved from +7.8 to +5.0 ps (-2.8 ps). The
+step family of runs R6 and E5 is gone from the worst paths. These figures rest on a route
+with shorts and are not a result.
+
+F14's tree also reads a clock pin slew of 78.5 ps at SS before the ECO (67.2 ps at TT
+after it) at ``line_swap/core_side.fill_last_q_reg``, against 64.6 ps at SS in run F13.
+The tree stage's leaf bound did not hold for that pin after the route. This was found
+late and is not yet traced.
+
+3. Run E6
+=========
+
+With guides from a full global route, the first iteration ended at 2,517 violations,
+against 1,992 with the incremental global route's guides in run E5. The guides that see
+the kept wires did not lower the count, so the incremental global route stays. E6 was
+still running when this record was written; its later iterations are not given.
+
+4. Left open
+============
+
+- The route stage's retry after DRT-1231 runs in the same session; it must start a new
+  session from a written database.
+- The clock pin slew at ``line_swap/core_side.fill_last_q_reg`` in F14's tree.
+- Neither trial reached the threshold swaps, fill or sign-off.

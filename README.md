@@ -192,11 +192,16 @@ Open:
   2,849 s against 5,590 s for the full route, and kept hold at FF, but setup at SS moved
   by -6.3 ps against the ECO's 3 ps allowance, on the step family of the reference
   builder (runs/eco_route_incremental_1.rst). The two iterations that keep the routed
-  nets each take 20 minutes, whatever the size of the change.
+  nets each take 20 minutes, whatever the size of the change. In trial run F14, with the
+  step copies, the router stopped once on a pin without access (DRT-1231), and its
+  second attempt in the same session stayed at 761 violations, so the stage failed
+  (runs/eco_route_incremental_2.rst). The retry must run in a session of its own; until
+  it does, main's ECO route is not fit for a release run.
 - Step fanout (H-2): the reference builder's step counter has copies for the filter's
   lane selects and the DC operand selects (commit 7a651d2, run P15), proven equal to it
-  by `make equiv-rtl` and `make formal`. No release run has taken it through the route
-  yet.
+  by `make equiv-rtl` and `make formal`. In run F14 the step family left the worst paths
+  after the ECO's route, on a route that did not finish clean. F14's tree also has one
+  clock pin at 78.5 ps of slew at SS after the route, not yet traced.
 - Release 1.2 has not been built. Until then, main's flow (step copies, ECO route of the
   changed nets) is not the flow of any signed-off layout, and release 1.1 is built from
   its own commit.
