@@ -29,7 +29,17 @@ foreach corner {ss tt ff} {
   read_liberty -corner $corner $sram_liberty
 }
 
-read_db $build/9_eco.odb
+# A later attempt of the route reads the database that the failed one
+# wrote (see below).
+set attempt [expr {[info exists ::env(ECO_ROUTE_ATTEMPT)] ? $::env(ECO_ROUTE_ATTEMPT) : 1}]
+set attempt_log $eco_dir/route_attempts.txt
+set access_list $eco_dir/access_nets.txt
+if {$attempt == 1} {
+  file delete $attempt_log $access_list {*}[glob -nocomplain $eco_dir/9_eco_attempt*.odb]
+  read_db $build/9_eco.odb
+} else {
+  read_db $eco_dir/9_eco_attempt$attempt.odb
+}
 set block [ord::get_db_block]
 set_kit_rc
 set ::clock_tree_built 1
@@ -65,6 +75,12 @@ proc wire_signature {wire} {
   return [lsort -unique $shapes]
 }
 
+set access_nets {}
+if {[file exists $access_list]} {
+  set handle [open $access_list]
+  set access_nets [lsort -unique [split [string trim [read $handle]] "\n"]]
+  close $handle
+}
 set signal_nets 0
 set unrouted {}
 foreach net [$block getNets] {
@@ -73,10 +89,10 @@ foreach net [$block getNets] {
   }
   incr signal_nets
   set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    lappend unrouted [$net getName]
-  } else {
+  if {$wire ne "NULL"} {
     set signature_before([$net getName]) [wire_signature $wire]
+  } elseif {[lsearch -exact $access_nets [$net getName]] < 0} {
+    lappend unrouted [$net getName]
   }
 }
 puts "eco route: [llength $unrouted] of $signal_nets signal nets without wires"
@@ -86,34 +102,32 @@ puts "eco route: [llength $unrouted] of $signal_nets signal nets without wires"
 # ----------------------------------------------------------------------------
 
 # The ECO leaves the nets that it changed without wires and every other
-# net routed. The router then keeps the routed nets in its first three
+# net routed. The router then keeps the routed nets in its first two
 # iterations and routes only the open ones, and later iterations rip up
 # what lies at a violation. A pin without an access point stops the router
 # (DRT-1231). The wires of that pin's net are then removed as well and the
-# route starts again, at most three times.
+# database is written for the next attempt, which the stage runs in a new
+# session (flow/flow.mk), at most three attempts in all. In run F14 a second attempt in the same session stayed
+# at 761 violations from its fourth iteration to its last.
 set_routing_layers -signal ${signal_layer_bottom}-${signal_layer_top} -clock M4-${signal_layer_top}
 set route_seconds 0
-set iterations {}
 set violations "not rerouted"
-set access_nets {}
-set attempts 0
-if {[llength $unrouted] == 0} {
+if {[llength $unrouted] + [llength $access_nets] == 0} {
   puts "eco route: the ECO changed no wire, the database stands as routed"
 } else {
   set route_start [clock seconds]
-  while 1 {
-    incr attempts
-    set failed [catch {tee -variable route_log "detailed_route -output_drc $reports/eco_route_drc.rpt \
-      -or_seed 1 -drc_report_iter_step 1 -verbose 1"} message]
-    set counts [regexp -all -inline {Number of violations = (\d+)} $route_log]
-    lappend iterations [lmap {line count} $counts {set count}]
-    if {!$failed} {
-      break
-    }
+  set failed [catch {tee -variable route_log "detailed_route -output_drc $reports/eco_route_drc.rpt \
+    -or_seed 1 -drc_report_iter_step 1 -verbose 1"} message]
+  set counts [lmap {line count} [regexp -all -inline {Number of violations = (\d+)} $route_log] {set count}]
+  set handle [open $attempt_log a]
+  chan puts $handle [format "%d %d %s" $attempt [expr {[clock seconds] - $route_start}] $counts]
+  chan close $handle
+  if {$failed} {
     set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log]
-    if {![llength $pins] || $attempts == 3} {
-      error "eco route: the router stopped ($message)"
+    if {![llength $pins] || $attempt == 3} {
+      error "eco route: the router stopped in attempt $attempt ($message)"
     }
+    set handle [open $access_list a]
     foreach {line pin} $pins {
       set iterm [$block findITerm $pin]
       if {$iterm eq "NULL"} {
@@ -125,23 +139,35 @@ if {[llength $unrouted] == 0} {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-      lappend access_nets [$net getName]
+      chan puts $handle [$net getName]
       puts "eco route: pin $pin without access, wires of [$net getName] removed"
     }
+    chan close $handle
+    set next [expr {$attempt + 1}]
+    write_db $eco_dir/9_eco_attempt$next.odb
+    puts "eco route: attempt $next starts from $eco_dir/9_eco_attempt$next.odb in a new session"
+    exit
   }
   set route_seconds [expr {[clock seconds] - $route_start}]
-  set violations [lindex $iterations end end]
+  set violations [lindex $counts end]
   if {$violations eq ""} {
     error "eco route: no violation count in the router's log"
   }
   puts "eco route: detailed route in $route_seconds s, $violations violations"
 }
 
+# Attempts of this route, with their run times and violations by iteration
+set attempts {}
+if {[file exists $attempt_log]} {
+  set handle [open $attempt_log]
+  set attempts [split [string trim [read $handle]] "\n"]
+  close $handle
+}
+
 # ----------------------------------------------------------------------------
 # Nets routed again
 # ----------------------------------------------------------------------------
 
-set access_nets [lsort -unique $access_nets]
 set router_nets {}
 foreach name [array names signature_before] {
   set net [$block findNet $name]
@@ -248,12 +274,13 @@ if {$property eq "NULL"} {
   error "eco route: the database does not give the cells that the ECO moved"
 }
 puts $summary "cells moved by the ECO  [$property getValue] changed cells, no other"
-puts $summary "router attempts  $attempts"
-puts $summary "router violations after the eco route  $violations"
-foreach attempt_counts $iterations {
-  puts $summary "router violations by iteration  [join $attempt_counts { }]"
+puts $summary "router attempts  [llength $attempts]"
+foreach line $attempts {
+  lassign $line number seconds
+  puts $summary "router attempt $number  $seconds s, violations by iteration [lrange $line 2 end]"
 }
-puts $summary "eco route run time  [expr {[clock seconds] - $start}] s, detailed route $route_seconds s"
+puts $summary "router violations after the eco route  $violations"
+puts $summary "eco route run time of the last attempt  [expr {[clock seconds] - $start}] s, detailed route $route_seconds s"
 close $summary
 
 report_checks -path_delay max -scenes ss -group_path_count 10 -sort_by_slack -format full_clock_expanded \

@@ -112,11 +112,17 @@ eco: route-detail
 	  $(FLOW_BUILD)/9_route.odb flow/eco.tcl flow/extract.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(FLOW_SCAN_SDC),\
 	  $(OPENROAD) flow/eco.tcl)
 
-# A full detailed route when the ECO changed any wire
+# Route of the nets that the ECO left open. An attempt that the router
+# stops on a pin without access writes the database of the next one.
+ECO_ROUTE_ATTEMPTS = for attempt in 1 2 3; do \
+	  ECO_ROUTE_ATTEMPT=$$attempt $(OPENROAD) flow/eco_route.tcl || exit 1; \
+	  test -f $(FLOW_BUILD)/eco/9_eco_attempt$$((attempt + 1)).odb || exit 0; \
+	done
+
 eco-route: eco
 	$(call flow_stage,eco_route,$(FLOW_BUILD)/9_eco_route.odb,\
 	  $(FLOW_BUILD)/9_eco.odb flow/eco_route.tcl flow/extract.tcl $(FLOW_SETTINGS) $(FLOW_SDC) $(FLOW_SCAN_SDC),\
-	  $(OPENROAD) flow/eco_route.tcl)
+	  ( $(ECO_ROUTE_ATTEMPTS) ))
 
 # Threshold swaps alone, which keep every wire, to the final margin
 eco-vt: eco-route
