@@ -83,7 +83,8 @@ still running when this record was written; its later iterations are not given.
 4. Left open
 ============
 
-- The route stage's retry after DRT-1231 runs in the same session; it must start a new
-  session from a written database.
+- The route stage's retry after DRT-1231 ran in the same session. Since commit c309777
+  the failed attempt writes the database of the next one, which the stage runs in a new
+  session; run E7 repeats F14's route with that change.
 - The clock pin slew at ``line_swap/core_side.fill_last_q_reg`` in F14's tree.
 - Neither trial reached the threshold swaps, fill or sign-off.

@@ -195,8 +195,9 @@ Open:
   nets each take 20 minutes, whatever the size of the change. In trial run F14, with the
   step copies, the router stopped once on a pin without access (DRT-1231), and its
   second attempt in the same session stayed at 761 violations, so the stage failed
-  (runs/eco_route_incremental_2.rst). The retry must run in a session of its own; until
-  it does, main's ECO route is not fit for a release run.
+  (runs/eco_route_incremental_2.rst). Since commit c309777 each attempt runs in a new
+  session; run E7 on F14's ECO is the first run of that change, and until it ends clean
+  main's ECO route is not fit for a release run.
 - Step fanout (H-2): the reference builder's step counter has copies for the filter's
   lane selects and the DC operand selects (commit 7a651d2, run P15), proven equal to it
   by `make equiv-rtl` and `make formal`. In run F14 the step family left the worst paths
