@@ -75,10 +75,17 @@ late and is not yet traced.
 3. Run E6
 =========
 
-With guides from a full global route, the first iteration ended at 2,517 violations,
-against 1,992 with the incremental global route's guides in run E5. The guides that see
-the kept wires did not lower the count, so the incremental global route stays. E6 was
-still running when this record was written; its later iterations are not given.
+With guides from a full global route, the router went 2,517, 169, 82, 3, 3 and 0
+violations in 4,106 s, against 1,992, 127, 107, 9, 1, 1 and 0 in 2,849 s with the
+incremental global route's guides in run E5 (both with other runs on the machine). It
+routed 75 kept nets again, against 77. The stage stopped after its extraction with
+``[ERROR STA-0341] incomplete command at end of file``, because its script was edited
+while it ran (OpenROAD reads the script as it goes), so its slack was read afterwards
+from its written database and SPEF with the same views and constraints: setup at SS
++4.4 ps in mode func (-3.7 ps against the ECO) and +9.4 ps in mode shift, hold at FF
++6.9 ps (+0.7 ps) and +10.2 ps. The guides that know the kept wires gave more violations
+and a longer route, and setup still moved by more than 3 ps, so the incremental global
+route stays.
 
 4. Left open
 ============

@@ -87,7 +87,7 @@ P15    global route    7a651d2     -8.0      -0.02      +8.1      0         not 
 M6     RTL             7a651d2     n/a       n/a        n/a       n/a       n/a      n/a     n/a         step_copies_1.rst
 E5     ECO route       60ceaab+    +1.8      0.00       +6.2      n/a       0        n/a     n/a         eco_route_incremental_1.rst
 F14    ECO route       fdb6527     +8.1      0.00       +5.0      0         761      68322   10,522      eco_route_incremental_2.rst
-E6     ECO route       60ceaab     n/a       n/a        n/a       0         2517     n/a     n/a         eco_route_incremental_2.rst
+E6     ECO route       60ceaab     +4.4      0.00       +6.9      0         0        n/a     n/a         eco_route_incremental_2.rst
 =====  ==============  ==========  ========  =========  ========  ========  =======  ======  ==========  ==========================
 
 A commit with a plus sign means the working tree after that commit, with changes that a
@@ -154,5 +154,4 @@ extraction after the route.
 Run F14 took P15's build on through the ECO route of 60ceaab, whose route stopped at 761
 violations; its columns are its extraction of that unfinished route, its DRC column the
 router's count, and its cells and area those of placement. Run E6 routed F13's ECO with
-guides from a full global route; its DRC column gives the router's count after its first
-iteration, and its later iterations are not recorded.
+guides from a full global route; its columns are its own extraction after the route.
