@@ -582,7 +582,9 @@ following table with their fixes. The last column gives the state at the time of
      - Commit 60ceaab; run E5 on release 1.1's ECO: 1,012 of 72,572 nets routed again,
        zero violations, 2,849 s, hold unchanged, setup -6.3 ps on the step family
        (runs/eco_route_incremental_1.rst). Run F14 failed at 761 violations after a
-       retry in the same session (runs/eco_route_incremental_2.rst); open
+       retry in the same session; with each attempt in a new session (commit c309777)
+       run E7 ended clean, 728 of 71,994 nets routed again, setup unchanged, hold
+       -2.7 ps (runs/eco_route_incremental_2.rst); open until a release run
    * - H-2
      - Medium
      - The route after the ECO took 18 ps from the paths of ``ref_build/step[0]``, whose

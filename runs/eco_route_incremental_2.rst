@@ -2,9 +2,9 @@
 .. eco_route_incremental_2.rst : ECO route trials after run E5
 .. ============================================================================
 
-=====================================================
-Runs F14 and E6: ECO route trials after run E5
-=====================================================
+==========================================================
+Runs F14, E6 and E7: ECO route trials after run E5
+==========================================================
 
 1. What was run
 ===============
@@ -87,11 +87,36 @@ from its written database and SPEF with the same views and constraints: setup at
 and a longer route, and setup still moved by more than 3 ps, so the incremental global
 route stays.
 
-4. Left open
+4. Run E7
+=========
+
+Run E7 is ``make eco-route THREADS=8`` in F14's checkout and build folder with the route
+stage of commit c309777, which runs each attempt in a new session. The first attempt
+stopped on the same pin as in F14 after 1,215 s, wrote the database of the second, and
+the second, in a new session, ended clean::
+
+  router attempt 1  1215 s, violations by iteration
+  router attempt 2  3103 s, violations by iteration 1341 108 81 1 1 0
+  nets routed again  728 of 71994 signal nets: 647 changed by the ECO, 1 for pin access, 80 by the router
+  change against the ECO, func   setup SS 8.1 -> 8.1 ps (+0.0)  hold FF 7.8 -> 5.0 ps (-2.7)
+  change against the ECO, shift  setup SS 8.1 -> 8.1 ps (+0.0)  hold FF 10.1 -> 10.1 ps (+0.0)
+
+The stage took 4,740 s in all. On this trial every target of the route is met: zero
+violations with no cap on the iterations, 728 of 71,994 nets routed again (the 647 that
+the ECO left open, one for pin access and 80 that the router needed), setup at SS unchanged
+and hold at FF 2.7 ps lower, within the 3 ps that the ECO leaves. The summary's excerpts
+are in ``runs/e7/``. The clock pin slew of 67.2 ps at TT at
+``line_swap/core_side.fill_last_q_reg`` (section 2) stands after the route as well, above
+the own margin of 55 ps, so this layout would not pass the own margins. E7 was not taken
+through the threshold swaps, fill or sign-off.
+
+5. Left open
 ============
 
-- The route stage's retry after DRT-1231 ran in the same session. Since commit c309777
-  the failed attempt writes the database of the next one, which the stage runs in a new
-  session; run E7 repeats F14's route with that change.
+- The route stage's retry after DRT-1231 ran in the same session in F14. Since commit
+  c309777 the failed attempt writes the database of the next one, which the stage runs in
+  a new session, and run E7 ended clean that way.
 - The clock pin slew at ``line_swap/core_side.fill_last_q_reg`` in F14's tree.
-- Neither trial reached the threshold swaps, fill or sign-off.
+- No trial reached the threshold swaps, fill or sign-off.
+- Each attempt's first two iterations take about 20 minutes whatever the size of the
+  change, and a stop on a pin without access costs a whole attempt.

@@ -88,6 +88,7 @@ M6     RTL             7a651d2     n/a       n/a        n/a       n/a       n/a 
 E5     ECO route       60ceaab+    +1.8      0.00       +6.2      n/a       0        n/a     n/a         eco_route_incremental_1.rst
 F14    ECO route       fdb6527     +8.1      0.00       +5.0      0         761      68322   10,522      eco_route_incremental_2.rst
 E6     ECO route       60ceaab     +4.4      0.00       +6.9      0         0        n/a     n/a         eco_route_incremental_2.rst
+E7     ECO route       c309777     +8.1      0.00       +5.0      0         0        68322   10,522      eco_route_incremental_2.rst
 =====  ==============  ==========  ========  =========  ========  ========  =======  ======  ==========  ==========================
 
 A commit with a plus sign means the working tree after that commit, with changes that a
@@ -155,3 +156,5 @@ Run F14 took P15's build on through the ECO route of 60ceaab, whose route stoppe
 violations; its columns are its extraction of that unfinished route, its DRC column the
 router's count, and its cells and area those of placement. Run E6 routed F13's ECO with
 guides from a full global route; its columns are its own extraction after the route.
+Run E7 repeated F14's ECO route with the route stage of c309777 in F14's checkout; its
+columns are its own extraction after the route, with cells and area of placement.

@@ -196,13 +196,16 @@ Open:
   step copies, the router stopped once on a pin without access (DRT-1231), and its
   second attempt in the same session stayed at 761 violations, so the stage failed
   (runs/eco_route_incremental_2.rst). Since commit c309777 each attempt runs in a new
-  session; run E7 on F14's ECO is the first run of that change, and until it ends clean
-  main's ECO route is not fit for a release run.
+  session, and run E7 repeated F14's route that way: zero violations, 728 of 71,994 nets
+  routed again, setup at SS unchanged and hold at FF -2.7 ps against the ECO. A release
+  run has still to show it; guides from a full global route (run E6) were no better.
 - Step fanout (H-2): the reference builder's step counter has copies for the filter's
   lane selects and the DC operand selects (commit 7a651d2, run P15), proven equal to it
   by `make equiv-rtl` and `make formal`. In run F14 the step family left the worst paths
-  after the ECO's route, on a route that did not finish clean. F14's tree also has one
-  clock pin at 78.5 ps of slew at SS after the route, not yet traced.
+  after the ECO's route (runs F14 and E7). F14's tree has one clock pin
+  (`line_swap/core_side.fill_last_q_reg`) at 78.5 ps of slew at SS after the route and
+  67.2 ps at TT, above the own margin of 55 ps, not yet traced; the release run must not
+  carry it.
 - Release 1.2 has not been built. Until then, main's flow (step copies, ECO route of the
   changed nets) is not the flow of any signed-off layout, and release 1.1 is built from
   its own commit.
