@@ -82,6 +82,18 @@ set leaf_max         18
 set leaf_wire_max    60.0
 set wire_halvings    0
 
+# The spanning tree bounds a leaf's load, not the series wire to its
+# farthest sink, and leaf nets route on M1 to M3. In run F14 the leaf of
+# line_swap/_3620_ (16 flops, 54 um of spanning tree) held two groups
+# 22 um apart with sinks up to 30.5 um from its centre; global route took
+# it round a detour on M2 and M3, and its farthest clock pin reached
+# 72.7 ps at TT there, 67.2 ps at TT and 78.5 ps at SS after route. Of the
+# 1,071 leaves of that run, 4 reach beyond 24 um from their centre (3 beyond
+# 28 um), and every other leaf with more than 45 ps at global route lies
+# within 17 um. A leaf reaching beyond leaf_radius_max is halved too.
+set leaf_radius_max  24.0
+set radius_halvings  0
+
 set leaf_gate        [[ord::get_db] findMaster ICGx4_ASAP7_75t_$primary]
 set leaf_buffer      [[ord::get_db] findMaster BUFx4_ASAP7_75t_$primary]
 set sram_leaf_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_$primary]
@@ -185,20 +197,38 @@ proc leaf_wire {group} {
   return [expr {$total / $dbu}]
 }
 
+# Farthest Manhattan distance from the points' centre, in um
+proc leaf_radius {group} {
+  global dbu
+  set xs [lmap point $group {lindex $point 0}]
+  set ys [lmap point $group {lindex $point 1}]
+  set centre_x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+  set centre_y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+  set radius 0.0
+  foreach x $xs y $ys {
+    set radius [expr {max($radius, abs($x - $centre_x) + abs($y - $centre_y))}]
+  }
+  return [expr {$radius / $dbu}]
+}
+
 # K-means leaves some clusters far above the leaf size (26 flops in run F4,
 # whose leaves then broke the 60 ps clock pin slew at TT and were the
-# latest of the tree). A group above leaf_max flops or leaf_wire_max of
-# wire is halved across its longer side until every part fits.
+# latest of the tree). A group above leaf_max flops, leaf_wire_max of wire
+# or leaf_radius_max of reach is halved across its longer side until every
+# part fits.
 proc split_group {group} {
-  global leaf_max leaf_wire_max wire_halvings
+  global leaf_max leaf_wire_max wire_halvings leaf_radius_max radius_halvings
   if {[llength $group] == 0} {
     return {}
   }
   if {[llength $group] <= $leaf_max} {
-    if {[leaf_wire $group] <= $leaf_wire_max} {
+    if {[leaf_wire $group] > $leaf_wire_max} {
+      incr wire_halvings
+    } elseif {[leaf_radius $group] > $leaf_radius_max} {
+      incr radius_halvings
+    } else {
       return [list $group]
     }
-    incr wire_halvings
   }
   set xs [lsort -real [lmap point $group {lindex $point 0}]]
   set ys [lsort -real [lmap point $group {lindex $point 1}]]
@@ -317,7 +347,7 @@ foreach port {core_clk fab_clk} {
     incr leaves
   }
 }
-puts "clock leaves: [llength $gates] gates, $clones clones, $leaves buffers, $wire_halvings halved for wire"
+puts "clock leaves: [llength $gates] gates, $clones clones, $leaves buffers, $wire_halvings halved for wire, $radius_halvings for reach"
 global_connect
 detailed_placement
 
