@@ -89,6 +89,7 @@ E5     ECO route       60ceaab+    +1.8      0.00       +6.2      n/a       0   
 F14    ECO route       fdb6527     +8.1      0.00       +5.0      0         761      68322   10,522      eco_route_incremental_2.rst
 E6     ECO route       60ceaab     +4.4      0.00       +6.9      0         0        n/a     n/a         eco_route_incremental_2.rst
 E7     ECO route       c309777     +8.1      0.00       +5.0      0         0        68322   10,522      eco_route_incremental_2.rst
+C7     global route    dde0477     -8.7      -0.01      +8.0      0         not run  68322   10,522      cts_leaves_4.rst
 =====  ==============  ==========  ========  =========  ========  ========  =======  ======  ==========  ==========================
 
 A commit with a plus sign means the working tree after that commit, with changes that a
@@ -158,3 +159,5 @@ router's count, and its cells and area those of placement. Run E6 routed F13's E
 guides from a full global route; its columns are its own extraction after the route.
 Run E7 repeated F14's ECO route with the route stage of c309777 in F14's checkout; its
 columns are its own extraction after the route, with cells and area of placement.
+Run C7 took F14's stitched database through the tree stage and global route of dde0477
+with 6 threads; its columns are global route's, with cells and area of placement.
