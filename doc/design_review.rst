@@ -579,12 +579,12 @@ following table with their fixes. The last column gives the state at the time of
        the ECO did not change, and report the nets routed again, the cells moved, the
        router's violations by iteration and its run time.
      - ECO route summary of the next release run; run E5 on release 1.1's databases
-     - Commit 60ceaab; run E5 on release 1.1's ECO: 1,012 of 72,572 nets routed again,
-       zero violations, 2,849 s, hold unchanged, setup -6.3 ps on the step family
-       (runs/eco_route_incremental_1.rst). Run F14 failed at 761 violations after a
-       retry in the same session; with each attempt in a new session (commit c309777)
-       run E7 ended clean, 728 of 71,994 nets routed again, setup unchanged, hold
-       -2.7 ps (runs/eco_route_incremental_2.rst); open until a release run
+     - Commits 60ceaab and c309777. Release run R7 (runs/release_1_2_r7.rst): one
+       attempt, 1,363 -> 0 violations in 5 iterations, 765 of 71,922 nets routed again
+       (699 touched by the ECO, 66 by the router), no unchanged cell moved, 2,273 s
+       against 5,775 s for the full route of run R6; setup at SS -1.0 ps and hold at FF
+       -0.6 ps against the ECO. Trials E5, E6, F14 and E7 in
+       runs/eco_route_incremental_1.rst and runs/eco_route_incremental_2.rst
    * - H-2
      - Medium
      - The route after the ECO took 18 ps from the paths of ``ref_build/step[0]``, whose
@@ -593,9 +593,10 @@ following table with their fixes. The last column gives the state at the time of
        counter of their own, proven equal to it.
      - Run P15 at placement and global route; ``make equiv-rtl``; ``make formal``
      - Commit 7a651d2; run P15: the step's loads from about 100 to 10, worst slack
-       through it +9.4 to +24.6 ps at placement (runs/step_copies_1.rst); gone from the
-       worst paths after run F14's ECO route, which did not finish clean; open until a
-       release run
+       through it +9.4 to +24.6 ps at placement (runs/step_copies_1.rst). In release run
+       R7 the step family is not among the ten worst setup paths at SS; the ten worst
+       setup and hold paths are read with their families and causes in
+       runs/release_1_2_r7.rst, section 5
    * - H-3
      - Low
      - The integration notes, section 10, still described release 1.0 as the current
@@ -611,5 +612,6 @@ following table with their fixes. The last column gives the state at the time of
      - Give the clock network, the hold buffers, taps and fill rows of their own in the
        area report and the power table, at placement and at the end of the flow.
      - ``make area-report``, ``make area-report-final``, ``make power-by-unit``
-     - Commit d8af9d2; measured at placement and global route, not yet on a final
-       database
+     - Commit d8af9d2; measured at placement and global route, and on release run R7's
+       final database and sign-off power report (runs/release_1_2_r7.rst, section 8;
+       the README's table by unit)

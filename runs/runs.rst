@@ -90,6 +90,7 @@ F14    ECO route       fdb6527     +8.1      0.00       +5.0      0         761 
 E6     ECO route       60ceaab     +4.4      0.00       +6.9      0         0        n/a     n/a         eco_route_incremental_2.rst
 E7     ECO route       c309777     +8.1      0.00       +5.0      0         0        68322   10,522      eco_route_incremental_2.rst
 C7     global route    dde0477     -8.7      -0.01      +8.0      0         not run  68322   10,522      cts_leaves_4.rst
+R7     sign-off        dde0477     +7.0      0.00       +8.2      0         0        68322   10,522      release_1_2_r7.rst
 =====  ==============  ==========  ========  =========  ========  ========  =======  ======  ==========  ==========================
 
 A commit with a plus sign means the working tree after that commit, with changes that a
@@ -161,3 +162,6 @@ Run E7 repeated F14's ECO route with the route stage of c309777 in F14's checkou
 columns are its own extraction after the route, with cells and area of placement.
 Run C7 took F14's stitched database through the tree stage and global route of dde0477
 with 6 threads; its columns are global route's, with cells and area of placement.
+Run R7 is the release run of release 1.2, ``make signoff THREADS=8`` from a clean clone at
+dde0477 with no change of the checkout; its slack columns are sign-off's, its DRC column
+the deck's count, and its cells and area are those of placement.
