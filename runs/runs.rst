@@ -91,6 +91,9 @@ E6     ECO route       60ceaab     +4.4      0.00       +6.9      0         0   
 E7     ECO route       c309777     +8.1      0.00       +5.0      0         0        68322   10,522      eco_route_incremental_2.rst
 C7     global route    dde0477     -8.7      -0.01      +8.0      0         not run  68322   10,522      cts_leaves_4.rst
 R7     sign-off        dde0477     +7.0      0.00       +8.2      0         0        68322   10,522      release_1_2_r7.rst
+T2     global route    0cdf9f0     -12.3     -0.02      +7.9      0         not run  68641   10,547      release_1_2_r8.rst
+T3     global route    3531301     -8.7      -0.01      +8.0      0         not run  68322   10,522      release_1_2_r8.rst
+R8     detailed route  3531301     -13.5     -0.09      -4.3      0         not run  68322   10,522      release_1_2_r8.rst
 =====  ==============  ==========  ========  =========  ========  ========  =======  ======  ==========  ==========================
 
 A commit with a plus sign means the working tree after that commit, with changes that a
@@ -165,3 +168,9 @@ with 6 threads; its columns are global route's, with cells and area of placement
 Run R7 is the release run of release 1.2, ``make signoff THREADS=8`` from a clean clone at
 dde0477 with no change of the checkout; its slack columns are sign-off's, its DRC column
 the deck's count, and its cells and area are those of placement.
+Runs T2 and T3 timed the global-route stage with 4 threads, T2 from an empty build
+folder at 0cdf9f0 (its databases have run R6's sums) and T3 on run R8's tree database;
+their columns are global route's, with cells and area of placement. Run R8 rebuilt
+release 1.2 with ``make signoff THREADS=8`` from an empty build folder; its databases
+equal R7's up to the routed database, and its columns are R7's extraction of that
+database before the ECO (runs/release_1_2_r7.rst, section 4).
