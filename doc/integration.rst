@@ -423,9 +423,13 @@ reports are not copied to ``build/views``. The sign-off run writes its report to
 ``make ir-report RUN=name`` turns the sign-off run's output into the IPR Static IR Report,
 which gives the drop of each rail, the M9 feed pins and the worst region.
 
-The views committed now were built from the final layout of run R6, the layout of release
-1.1 (commit 0cdf9f0), in the frozen die of 233.28 um by 146.88 um. The sign-off command
+The views committed now were built from the final layout of run R7, the layout of release
+1.2 (commit 3531301), in the frozen die of 233.28 um by 146.88 um. The sign-off command
 passes on that layout; the project's own target that it misses is given in section 10.
+Against release 1.1 the LEF abstract is unchanged, and in the Liberty views 27 ports
+differ by more than 1 fF of pin capacitance (``cmd_valid`` 4.81 fF and ``cmd_ready``
+4.41 fF at TT, against 0.89 and 0.45 fF), because their port buffers stand about 20 um
+from the pins in this placement.
 
 8.2 LEF abstract
 ----------------
@@ -501,26 +505,29 @@ The block does not support the following:
 * A memory built-in self-test. The SRAM arrays are not on a scan chain.
 * Constraints for capture. The SDC covers the func and shift modes only.
 
-Release 1.1 (commit 0cdf9f0) is the layout of run R6, on which the sign-off command gives
+Release 1.2 (commit 3531301) is the layout of run R7, on which the sign-off command gives
 SIGNOFF PASS with the locked limits compared. It keeps the function, pins, outline, SRAM
-places and M7 reservation of release 1.0. One of the project's own targets, which is not a
-limit of the sign-off, is missed and stays open: the clock skew of ``core_clk``, 40.3 ps at
-SS and 30.5 ps at FF against the own budget of 30 ps. Setup and hold are signed off with
-the propagated clocks of this tree, and the port registers of ``core_clk`` lie within the
-sign-off's port skew limit, so the timing models' port arcs hold their arrivals.
+places and M7 reservation of releases 1.0 and 1.1. One of the project's own targets, which
+is not a limit of the sign-off, is missed and stays open: the clock skew of ``core_clk``,
+32.5 ps at SS against the own budget of 30 ps (23.7 ps at FF). Setup and hold are signed
+off with the propagated clocks of this tree, and the port registers of ``core_clk`` lie
+within the sign-off's port skew limit, so the timing models' port arcs hold their
+arrivals.
 
-The margins of run R6 are given in the following table. The SoC should not count on more.
+The margins of run R7 are given in the following table. The SoC should not count on more.
 
 =============================  ===========  ===========
-Figure                         Run R6       Limit
+Figure                         Run R7       Limit
 =============================  ===========  ===========
-Setup slack at SS              +7.07 ps     0 ps
-Hold slack at FF               +8.63 ps     0 ps
-Clock pin slew at TT           48.4 ps      60 ps
-Slew at FF                     272.7 ps     320 ps
-Utilization at placement       45.2%        46% (own)
-Power at the workload          60.07 mW
+Setup slack at SS              +7.03 ps     0 ps
+Hold slack at FF               +8.16 ps     0 ps
+Clock pin slew at TT           49.6 ps      60 ps
+Slew at FF                     271.1 ps     320 ps
+Utilization at placement       45.1%        46% (own)
+Power at the workload          60.19 mW
 =============================  ===========  ===========
 
-Release 1.0 (the layout of run R1) had setup +0.23 ps at SS, hold +6.1 ps at FF and 48.2%
-utilization at placement. It stays buildable from its commit.
+Release 1.1 (commit 0cdf9f0, the layout of run R6) had setup +7.07 ps at SS, hold
++8.63 ps at FF and 45.2% utilization at placement; release 1.0 (the layout of run R1)
+had setup +0.23 ps at SS, hold +6.1 ps at FF and 48.2%. Both stay buildable from their
+commits.

@@ -269,7 +269,20 @@ The survivor is mutant 4, the reset value of the filter's step copy set to 1
 does not see it, and ``make formal`` fails on it (runs/step_copies_1.rst). Commit 84096bc
 adds R7's views (``make views``), so that ``rebuilt`` compares them.
 
-@@RECORD@@
+6.1 Recorded and release sign-off runs
+--------------------------------------
+
+After the pass, R7's checkout was moved to 84096bc, which adds R7's views and changes no
+stage input, and ``signoff run signoff/ipr.toml -j 8 --record`` there ended::
+
+  SIGNOFF PASS ipr: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+with ``PASS lock 3 of 3`` and ``PASS rebuilt 4 of 4``, and wrote ``runs/signoff.csv``
+(``runs/r7/signoff_record_summary.txt``). Its figures equal those of the first run above.
+Commit 3531301 adds that file and the records up to it; it is release 1.2. In the same
+checkout moved to 3531301, ``signoff run signoff/ipr.toml -j 8 --release`` was started,
+but it did not end before the machine stopped, and R7's build folder was lost with the
+machine. Run R8 (runs/release_1_2_r8.rst) rebuilds 3531301 for that run.
 
 7. Own checks, views and xprop
 ==============================

@@ -9,7 +9,7 @@ follows the intra prediction and reconstruction clauses of H.265.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the final routed block of run R6, the release run of release 1.1, drawn by
+The picture shows the final routed block of run R7, the release run of release 1.2, drawn by
 `make layout-png` (flow/layout_png.tcl and flow/layout_png.py) from the final DEF: the six
 SRAMs on the north edge, standard cells in grey, wires from M2 (dark blue) to M7 (white),
 pins in red and yellow.
@@ -17,6 +17,25 @@ pins in red and yellow.
 ## Releases
 
 A release is named by its commit. The repository carries no tags.
+
+Release 1.2 is commit 3531301, with the layout of run R7 (runs/release_1_2_r7.rst). Run R7
+was `make signoff THREADS=8` in a clean clone of main at dde0477 beside the lock, from an
+empty build folder, with no change of the checkout during the run. Its sign-off run ended
+`SIGNOFF FAIL ipr (not signed off): 28 passed; failed: rebuilt, record`, as a first pass
+does before its views and record are committed: `rebuilt` found release 1.1's views, and
+`record` release 1.1's recorded figures (excepted endpoints 3,490 against 3,482). Every
+other check passed, with the lock compared, and so did the scan shift, the view checks,
+xprop and every own check but the listed clock skew. With R7's views committed
+(84096bc), `signoff run signoff/ipr.toml -j 8 --record` in R7's checkout ended `SIGNOFF
+PASS ipr: 29 passed; not applicable: frozen, antenna, levels, faults, record` and wrote
+`runs/signoff.csv`, which 3531301 adds with the records. The release run in that
+checkout did not end before the machine stopped, and R7's build folder was lost with it.
+Run R8 (runs/release_1_2_r8.rst) then rebuilt 3531301 with `make signoff THREADS=8` in a
+clean clone beside the lock, from an empty build folder, with no change of the checkout
+during the run. R8's stage outputs equal R7's by their MD5 sums up to the routed
+database, but on this slower machine its detailed route took 12,499 s against R7's
+5,966 s, and R8 had not reached its sign-off run at the time of writing. The release run
+of release 1.2 is open (Status). Releases 1.0 and 1.1 stay buildable from their commits.
 
 Release 1.1 is commit 0cdf9f0, with the layout of run R6 (runs/release_1_1_r6.rst). Run
 R6 was `make signoff THREADS=8` in a clean clone of main beside the lock, from synthesis
@@ -65,22 +84,31 @@ Release 1.1 holds these changes against release 1.0:
 - A directed test of the status reply after a core reset (`make status-test`), which CI
   runs.
 
-Area, cells and power by unit at the end of the flow (runs/area_recovery_3.rst: area
-report on each final database, power from each release's recorded sign-off run at TT,
-the SRAMs with the limits' 3 mW each):
+Area, cells and power by unit at the end of the flow (runs/area_recovery_3.rst for
+releases 1.0 and 1.1, runs/r7/area_final.txt and runs/r7/power_by_unit.txt for release
+1.2: area report on each final database, power from each release run's sign-off run at
+TT, the SRAMs with the limits' 3 mW each). Since release 1.2 the clock tree, the clock
+gates, the hold buffers, taps and fill have rows of their own; in releases 1.0 and 1.1
+they are in the top's row, with the clock gates in their units:
 
-| Unit | Cells 1.0 (R1) | Cells 1.1 (R6) | Area 1.0 (um2) | Area 1.1 (um2) | Power 1.0 (mW) | Power 1.1 (mW) |
-|---|---|---|---|---|---|---|
-| Stream scheduler | 18,904 | 14,434 | 2,915.4 | 2,628.1 | 1.849 | 1.815 |
-| Reference builder | 23,234 | 18,594 | 2,976.0 | 2,663.1 | 3.066 | 2.781 |
-| Predictor, eight lanes and rest | 22,729 | 19,803 | 2,603.8 | 2,416.8 | 6.781 | 6.318 |
-| Reconstruction | 10,238 | 8,108 | 1,672.4 | 1,554.4 | 4.886 | 4.406 |
-| Neighbor memory, logic | 3,286 | 3,250 | 422.0 | 396.2 | 0.770 | 0.730 |
-| Line swap | 5,391 | 4,434 | 941.7 | 886.3 | 0.535 | 0.542 |
-| SRAMs (six) | 6 | 6 | 4,213.4 | 4,213.4 | 37.981 | 37.978 |
-| Top, with trunk, taps and fill | 138,404 | 131,972 | 16,243.1 | 17,229.4 | 5.486 | 5.500 |
-| Total | 222,192 | 200,601 | 31,987.8 | 31,987.7 | 61.353 | 60.071 |
-| Placed cells, starting utilization | 83,816, 48.2% | 68,641, 45.2% | | | | |
+| Unit | Cells 1.0 (R1) | Cells 1.1 (R6) | Cells 1.2 (R7) | Area 1.0 (um2) | Area 1.1 (um2) | Area 1.2 (um2) | Power 1.0 (mW) | Power 1.1 (mW) | Power 1.2 (mW) |
+|---|---|---|---|---|---|---|---|---|---|
+| Stream scheduler | 18,904 | 14,434 | 14,111 | 2,915.4 | 2,628.1 | 2,545.2 | 1.849 | 1.815 | 1.663 |
+| Reference builder | 23,234 | 18,594 | 18,449 | 2,976.0 | 2,663.1 | 2,609.2 | 3.066 | 2.781 | 2.530 |
+| Predictor, eight lanes and rest | 22,729 | 19,803 | 19,314 | 2,603.8 | 2,416.8 | 2,352.6 | 6.781 | 6.318 | 5.788 |
+| Reconstruction | 10,238 | 8,108 | 7,543 | 1,672.4 | 1,554.4 | 1,460.7 | 4.886 | 4.406 | 3.873 |
+| Neighbor memory, logic | 3,286 | 3,250 | 2,945 | 422.0 | 396.2 | 368.6 | 0.770 | 0.730 | 0.531 |
+| Line swap | 5,391 | 4,434 | 4,254 | 941.7 | 886.3 | 848.6 | 0.535 | 0.542 | 0.495 |
+| SRAMs (six) | 6 | 6 | 6 | 4,213.4 | 4,213.4 | 4,213.4 | 37.981 | 37.978 | 37.979 |
+| Top, with trunk, taps and fill | 138,404 | 131,972 | (rows below) | 16,243.1 | 17,229.4 | (rows below) | 5.486 | 5.500 | (rows below) |
+| Clock tree buffers and inverters | | | 423 | | | 87.8 | | | 4.942 |
+| Clock gates (ICG) | | | 940 | | | 288.5 | | | 1.525 |
+| Hold buffers | | | 1,761 | | | 128.4 | | | 0.109 |
+| Taps | | | 4,802 | | | 140.0 | | | 0.000 |
+| Fill and decaps | | | 123,812 | | | 16,734.5 | | | 0.000 |
+| Rest of the top, with the reset synchronizers | | | 1,882 | | | 210.2 | | | 0.754 |
+| Total | 222,192 | 200,601 | 200,242 | 31,987.8 | 31,987.7 | 31,987.7 | 61.353 | 60.071 | 60.187 |
+| Placed cells, starting utilization | 83,816, 48.2% | 68,641, 45.2% | 68,322, 45.1% | | | | | | |
 
 Release 1.0 is commit 00c66b1, with the layout of run R1 (runs/closure_4.rst). Its
 recorded and `--release` sign-off runs gave SIGNOFF PASS, but they ran in a clone with no
@@ -99,50 +127,68 @@ repeats run R1 only where the process environment matches R1's.
 
 The following table gives each target against the figures of release 1.0 (run R1: the
 flow from a clean clone with 8 threads, its recorded sign-off run at b3f3a97 and the own
-checks on its final database) and of release 1.1 (run R6: its recorded sign-off run at
+checks on its final database), of release 1.1 (run R6: its recorded sign-off run at
 dcd6bc5, whose flow and checks are those of 0cdf9f0, and the own checks of the same
-`make signoff`). Slack and slew are sign-off's own extraction of the final layout.
+`make signoff`) and of release 1.2 (run R7: the sign-off run and own checks of its
+`make signoff` at dde0477). Slack and slew are sign-off's own extraction of the final
+layout.
 
-| Target | Limit | Release 1.0 (run R1, b3f3a97) | Release 1.1 (run R6, dcd6bc5) |
-|---|---|---|---|
-| Setup slack, `func`, SS, extracted | not negative (own margin 5 ps) | +0.23 ps | +7.07 ps |
-| Setup slack, `func`, TT and FF | not negative | +115.4 and +173.7 ps | +161.2 and +212.3 ps |
-| Setup slack, `shift`, SS, TT and FF | not negative | +51.8, +258.0, +361.0 ps | +31.8, +250.5, +367.2 ps |
-| Hold slack, `func` and `shift` | not negative (own margin 5 ps at FF) | +23.9 ps at SS, +13.7 ps at TT, +6.1 ps at FF | +17.8 ps at SS, +15.9 ps at TT, +8.6 ps at FF |
-| Setup at SS, placement, ideal clocks | (no limit) | -29.2 ps, TNS -2.06 ns | +0.2 ps |
-| Setup at SS, global route | (no limit) | -26.2 ps, TNS -1.45 ns | -12.3 ps, TNS -0.02 ns |
-| Global-route overflow | zero | zero | zero |
-| Router violations after detailed route | none | 0 after 6 iterations, and 0 after 6 in the full route that follows the ECO | 0 after 9 iterations, and 0 after 8 in the full route after the ECO |
-| DRC, kit deck | no class beyond a stock block's | pass | pass, 0 violations (53,406 stock markers) |
-| LVS (metal traced to pins) | clean | clean | clean |
-| Equivalence, synthesized to final netlist | equal | 13,570 of 13,570 registers and 143 outputs equal | 13,189 of 13,189 registers and 143 outputs equal |
-| Equivalence, RTL to netlist | equal | pass on the final netlist: 143 outputs and 13,128 of 13,456 registers proved, 328 on 64 random runs | pass on the final netlist: 143 outputs and 12,938 of 13,320 registers proved, 382 on 64 random runs |
-| Gate-level bench, synthesized and final netlists | passes | 12 tests from 4 start states pass on both | 12 tests pass on both (24 runs) |
-| Crossings | every crossing listed and safe | pass | pass |
-| Static IR drop per rail | at most 3% | 0.68% VDD (4.74 mV), 0.40% VSS (2.78 mV), estimate (runs/ir_report.rst) | 0.67% VDD (4.68 mV), 0.37% VSS (2.59 mV), estimate |
-| Power at the workload | reported | 61.35 mW, estimate | 60.07 mW, estimate |
-| SLVT share | at most 32% | 9.4% | 12.4% |
-| Clock pin slew at TT | at most 60 ps (own margin 55 ps) | 57.8 ps, 0 of 13,570 pins over | 48.4 ps, 0 of 13,189 pins over |
-| Slew at FF | at most 320 ps (own margin 310 ps) | 318.6 ps, 0 pins over | 272.7 ps, 0 pins over |
-| Capacitance, port buffers | within limits, a buffer at every port | 16.4 fF worst against 23.0 fF; a buffer at every port | 16.6 fF worst against 23.0 fF; a buffer at every port |
-| Starting utilization | 46% | 48.2% at placement, 49.8% at the end (open) | 45.2% at placement, 46.8% at the end |
-| Clock skew, all sinks of a clock | 30 ps (own budget) | core_clk 48.8 ps SS, 30.9 ps FF (open); fab_clk 19.4, 13.6 ps | core_clk 40.3 ps SS, 30.5 ps FF (open); fab_clk 23.4, 15.6 ps |
-| Clock insertion delay | 420 ps (own budget) | 291.9 ps core_clk, 139.5 ps fab_clk, SS | 288.0 ps core_clk, 141.5 ps fab_clk, SS |
-| Reserved M7 tracks | no shape within 48 nm | 0 of 141,086 M7 shapes in the GDS | 0 of 140,939 M7 shapes in the GDS |
-| Placed standard cells | about 50,000, ceiling 100,000 | 83,816 at placement, 87,295 at the end; 1,666 hold buffers | 68,641 at placement, 72,243 at the end |
-| SRAMs | six `fakeram_256x64` | six | six |
-| Outline | 1.6:1, die at most 34,265 um2 | 233.28 x 146.88 um die (34,264 um2, 1.588), 228.96 x 142.56 um core; goals pass | the same outline; goals pass |
-| Sustained samples per cycle per lane | at least 0.6375 (5.1 at 8 lanes) | 0.971 (7.765 at 8 lanes) | 0.971 (7.765 at 8 lanes) |
-| Peak 4x4 lane-cycles | at most 16 | 16 | 16 |
-| Reconstruct-to-predict loop | at most 13 cycles | 10 to 11 for every 4x4 unit, 11 at the ports | 11 at the ports |
-| Coverage, lines and branches | at least 90% | 99.89% and 99.78% | 99.89% and 99.78% |
-| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 |
-| Scan shift through every chain | passes | 20 chains, 13,566 flops, final netlist | 20 chains, 13,185 flops, 942 shift cycles, final netlist |
-| Four-state simulation after reset | no unknown control output | passes up to 907.8 ns | passes up to 907.8 ns on the synthesized netlist |
-| LEF and Liberty views against the layout | agree | pass; Liberty within 3.0 ps of flat timing at SS, TT and FF | pass; Liberty within 3.5 ps of flat timing at SS, TT and FF |
+| Target | Limit | Release 1.0 (run R1, b3f3a97) | Release 1.1 (run R6, dcd6bc5) | Release 1.2 (run R7, dde0477) |
+|---|---|---|---|---|
+| Setup slack, `func`, SS, extracted | not negative (own margin 5 ps) | +0.23 ps | +7.07 ps | +7.03 ps |
+| Setup slack, `func`, TT and FF | not negative | +115.4 and +173.7 ps | +161.2 and +212.3 ps | +151.7 and +202.5 ps |
+| Setup slack, `shift`, SS, TT and FF | not negative | +51.8, +258.0, +361.0 ps | +31.8, +250.5, +367.2 ps | +48.2, +263.6, +378.9 ps |
+| Hold slack, `func` and `shift` | not negative (own margin 5 ps at FF) | +23.9 ps at SS, +13.7 ps at TT, +6.1 ps at FF | +17.8 ps at SS, +15.9 ps at TT, +8.6 ps at FF | +23.3 ps at SS, +15.2 ps at TT, +8.2 ps at FF |
+| Setup at SS, placement, ideal clocks | (no limit) | -29.2 ps, TNS -2.06 ns | +0.2 ps | -3.0 ps |
+| Setup at SS, global route | (no limit) | -26.2 ps, TNS -1.45 ns | -12.3 ps, TNS -0.02 ns | -8.7 ps, TNS -0.01 ns |
+| Global-route overflow | zero | zero | zero | zero |
+| Router violations after detailed route | none | 0 after 6 iterations, and 0 after 6 in the full route that follows the ECO | 0 after 9 iterations, and 0 after 8 in the full route after the ECO | 0 after 8 iterations, and 0 after 5 in the route of the 765 nets that the ECO touched |
+| DRC, kit deck | no class beyond a stock block's | pass | pass, 0 violations (53,406 stock markers) | pass, 0 violations (53,186 stock markers) |
+| LVS (metal traced to pins) | clean | clean | clean | clean |
+| Equivalence, synthesized to final netlist | equal | 13,570 of 13,570 registers and 143 outputs equal | 13,189 of 13,189 registers and 143 outputs equal | 13,195 of 13,195 registers and 143 outputs equal |
+| Equivalence, RTL to netlist | equal | pass on the final netlist: 143 outputs and 13,128 of 13,456 registers proved, 328 on 64 random runs | pass on the final netlist: 143 outputs and 12,938 of 13,320 registers proved, 382 on 64 random runs | pass on the final netlist: 143 outputs and 12,945 of 13,326 registers proved, 0 differences in 64 random runs |
+| Gate-level bench, synthesized and final netlists | passes | 12 tests from 4 start states pass on both | 12 tests pass on both (24 runs) | 12 tests pass on both (24 runs) |
+| Crossings | every crossing listed and safe | pass | pass | pass |
+| Static IR drop per rail | at most 3% | 0.68% VDD (4.74 mV), 0.40% VSS (2.78 mV), estimate (runs/ir_report.rst) | 0.67% VDD (4.68 mV), 0.37% VSS (2.59 mV), estimate | 0.67% VDD (4.68 mV), 0.59% VSS (4.16 mV), estimate |
+| Power at the workload | reported | 61.35 mW, estimate | 60.07 mW, estimate | 60.19 mW, estimate |
+| SLVT share | at most 32% | 9.4% | 12.4% | 12.3% |
+| Clock pin slew at TT | at most 60 ps (own margin 55 ps) | 57.8 ps, 0 of 13,570 pins over | 48.4 ps, 0 of 13,189 pins over | 49.6 ps, 0 pins over |
+| Slew at FF | at most 320 ps (own margin 310 ps) | 318.6 ps, 0 pins over | 272.7 ps, 0 pins over | 271.1 ps, 0 pins over |
+| Capacitance, port buffers | within limits, a buffer at every port | 16.4 fF worst against 23.0 fF; a buffer at every port | 16.6 fF worst against 23.0 fF; a buffer at every port | 13.4 fF worst against 23.0 fF; a buffer at every port |
+| Starting utilization | 46% | 48.2% at placement, 49.8% at the end (open) | 45.2% at placement, 46.8% at the end | 45.1% at placement, 46.7% at the end |
+| Clock skew, all sinks of a clock | 30 ps (own budget) | core_clk 48.8 ps SS, 30.9 ps FF (open); fab_clk 19.4, 13.6 ps | core_clk 40.3 ps SS, 30.5 ps FF (open); fab_clk 23.4, 15.6 ps | core_clk 32.5 ps SS, 23.7 ps FF (open); fab_clk 23.9, 17.8 ps |
+| Clock insertion delay | 420 ps (own budget) | 291.9 ps core_clk, 139.5 ps fab_clk, SS | 288.0 ps core_clk, 141.5 ps fab_clk, SS | 288.3 ps core_clk, 142.3 ps fab_clk, SS |
+| Reserved M7 tracks | no shape within 48 nm | 0 of 141,086 M7 shapes in the GDS | 0 of 140,939 M7 shapes in the GDS | 0 of 140,724 M7 shapes in the GDS |
+| Placed standard cells | about 50,000, ceiling 100,000 | 83,816 at placement, 87,295 at the end; 1,666 hold buffers | 68,641 at placement, 72,243 at the end | 68,322 at placement, 71,622 at the end |
+| SRAMs | six `fakeram_256x64` | six | six | six |
+| Outline | 1.6:1, die at most 34,265 um2 | 233.28 x 146.88 um die (34,264 um2, 1.588), 228.96 x 142.56 um core; goals pass | the same outline; goals pass | the same outline; goals pass |
+| Sustained samples per cycle per lane | at least 0.6375 (5.1 at 8 lanes) | 0.971 (7.765 at 8 lanes) | 0.971 (7.765 at 8 lanes) | 0.971 (7.765 at 8 lanes) |
+| Peak 4x4 lane-cycles | at most 16 | 16 | 16 | 16 |
+| Reconstruct-to-predict loop | at most 13 cycles | 10 to 11 for every 4x4 unit, 11 at the ports | 11 at the ports | 11 at the ports |
+| Coverage, lines and branches | at least 90% | 99.89% and 99.78% | 99.89% and 99.78% | 99.89% and 99.79% |
+| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | 29 of 30 (one listed survivor), 20 of 20 |
+| Scan shift through every chain | passes | 20 chains, 13,566 flops, final netlist | 20 chains, 13,185 flops, 942 shift cycles, final netlist | 20 chains, 13,191 flops, 943 shift cycles, final netlist |
+| Four-state simulation after reset | no unknown control output | passes up to 907.8 ns | passes up to 907.8 ns on the synthesized netlist | passes up to 907.8 ns on the synthesized netlist |
+| LEF and Liberty views against the layout | agree | pass; Liberty within 3.0 ps of flat timing at SS, TT and FF | pass; Liberty within 3.5 ps of flat timing at SS, TT and FF | pass; Liberty within 3.4 ps of flat timing at SS, TT and FF |
 
 The release 1.0 column is as recorded for that release; its own checks ran at commit
 892704c, whose flow and checks are those of b3f3a97.
+
+The ECO and its route in releases 1.1 and 1.2 (runs/r6/ and runs/r7/, the stage summaries
+of each release run; slack is the flow's own extraction at each step, and sign-off's in
+the last row):
+
+| Figure | Release 1.1 (run R6) | Release 1.2 (run R7) |
+|---|---|---|
+| Cells resized, swapped in threshold, inserted | 50, 439, 384 | 35, 405, 315 |
+| Unchanged cells moved by the ECO | not counted | none (330 of 350 changed cells moved, 0.74 um mean, 9.64 um most) |
+| Nets routed again | every signal net (72,572), wires removed | 765 of 71,922: 699 touched by the ECO, 66 by the router |
+| Router attempts, iterations, violations at the first | 1, 8, 38,899 | 1, 5, 1,363 |
+| Route run time, detailed route and stage | 5,590 s and 5,775 s | 2,043 s and 2,273 s |
+| Setup at SS, func: ECO, route, swaps | +8.1, -9.9, +7.1 ps | +8.0, +7.0, +7.0 ps |
+| Hold at FF, func: ECO, route, swaps | +6.2, +5.9, +8.6 ps | +9.6, +9.1, +9.1 ps |
+| Cells swapped after the route | 9 (1 clock leaf) | 0 |
+| Sign-off: setup at SS, hold at FF | +7.07 ps, +8.63 ps | +7.03 ps, +8.16 ps |
 
 
 ## RTL freeze
@@ -171,44 +217,62 @@ Closed in release 1.1, each with its run or test:
   are out of the flow, and every release run records its stage sums (runs/r6/).
 - Review findings G-1 to G-7 (doc/design_review.rst, section 5).
 
-Closed on main since release 1.1:
-- Integration notes (H-3): sections 8.1 and 10 give release 1.1's views and margins,
-  named by commit.
-- Tables by unit (H-4): `make area-report`, `make area-report-final` and
-  `make power-by-unit` give the clock tree, the clock gates, the hold buffers, taps and
-  fill rows of their own.
-
-Open:
-- Clock skew: core_clk 40.3 ps at SS and 30.5 ps at FF in run R6 against the own 30 ps,
-  down from 48.8 and 30.9 ps in release 1.0; fab_clk 23.4 and 15.6 ps pass. The own
-  check `check-clock` fails on these two figures in R6's sign-off pass, and the row
-  stays in `signoff/pending` after six attempts on the tree (runs/cts_balance_1.rst,
-  runs/cts_leaves_1.rst to runs/cts_leaves_3.rst). Setup and hold are signed off with
-  the propagated clocks of the real tree, so the skew costs slack that the closure has
-  already paid, not a failure.
-- Route after the ECO (H-1): the ECO now keeps the wire of every net that it does not
-  touch, and its route stage routes the open nets alone (commit 60ceaab). On release
-  1.1's ECO (run E5) it gave 1,012 of 72,572 nets new wires, ended at zero violations in
-  2,849 s against 5,590 s for the full route, and kept hold at FF, but setup at SS moved
-  by -6.3 ps against the ECO's 3 ps allowance, on the step family of the reference
-  builder (runs/eco_route_incremental_1.rst). The two iterations that keep the routed
-  nets each take 20 minutes, whatever the size of the change. In trial run F14, with the
-  step copies, the router stopped once on a pin without access (DRT-1231), and its
-  second attempt in the same session stayed at 761 violations, so the stage failed
-  (runs/eco_route_incremental_2.rst). Since commit c309777 each attempt runs in a new
-  session, and run E7 repeated F14's route that way: zero violations, 728 of 71,994 nets
-  routed again, setup at SS unchanged and hold at FF -2.7 ps against the ECO. A release
-  run has still to show it; guides from a full global route (run E6) were no better.
+Closed in release 1.2 (run R7, runs/release_1_2_r7.rst), each with its run or test:
+- Route after the ECO (H-1): the ECO moves no unchanged cell and keeps every untouched
+  wire (commit 60ceaab), and its route gives new wires to the touched nets alone, each
+  attempt in a session of its own (commit c309777). In R7 the router ended at zero
+  violations in one attempt (1,363, 111, 67, 2, 0), routed 765 of 71,922 signal nets
+  again (699 touched by the ECO, 66 by the router) in 2,273 s against the full route's
+  5,775 s in R6, and moved setup at SS by -1.0 ps and hold at FF by -0.6 ps against the
+  ECO, within the 3 ps allowance. The threshold swaps after it swapped 0 cells. Trials E5,
+  E6, F14 and E7 are in runs/eco_route_incremental_1.rst and
+  runs/eco_route_incremental_2.rst.
 - Step fanout (H-2): the reference builder's step counter has copies for the filter's
   lane selects and the DC operand selects (commit 7a651d2, run P15), proven equal to it
-  by `make equiv-rtl` and `make formal`. In run F14 the step family left the worst paths
-  after the ECO's route (runs F14 and E7). F14's tree has one clock pin
-  (`line_swap/core_side.fill_last_q_reg`) at 78.5 ps of slew at SS after the route and
-  67.2 ps at TT, above the own margin of 55 ps, not yet traced; the release run must not
-  carry it.
-- Release 1.2 has not been built. Until then, main's flow (step copies, ECO route of the
-  changed nets) is not the flow of any signed-off layout, and release 1.1 is built from
-  its own commit.
+  by `make equiv-rtl` and `make formal`. In R7 the step family is not among the ten
+  worst setup paths at SS; those and the ten worst hold paths at FF are read with their
+  families and causes in the run record, section 5: every one of the setup paths
+  captures on a leaf 36 to 68 ps earlier than its launch, so the tree's skew is what
+  they pay.
+- Clock leaves by reach: run F14's clock pin at 78.5 ps at SS and 67.2 ps at TT was a
+  leaf of two flop groups 22 um apart that global route took round a detour on M2 and
+  M3; leaves reaching beyond 24 um from their centre are now halved (commit dde0477, run
+  C7, runs/cts_leaves_4.rst). R7's clock pin slew at TT is 49.6 ps.
+- Integration notes (H-3): sections 8.1 and 10 give the figures of the release that they
+  describe, named by commit.
+- Tables by unit (H-4): `make area-report`, `make area-report-final` and
+  `make power-by-unit` give the clock tree, the clock gates, the hold buffers, taps and
+  fill rows of their own, at placement and on R7's final database and sign-off run (the
+  table above).
+- Own margins on R7: setup +7.03 ps at SS and hold +8.16 ps at FF, clock pin slew at TT
+  49.6 ps, slew at FF 271.1 ps (`make check-margins`), starting utilization 45.1%.
+
+Open:
+- Clock skew: core_clk 32.5 ps at SS and 23.7 ps at FF in run R7 against the own 30 ps,
+  from 40.3 and 30.5 ps in release 1.1 and 48.8 and 30.9 ps in release 1.0; fab_clk 23.9
+  and 17.8 ps pass. The own check `check-clock` fails on the SS figure in R7's sign-off
+  pass, and the row stays in `signoff/pending` after six attempts on the tree
+  (runs/cts_balance_1.rst, runs/cts_leaves_1.rst to runs/cts_leaves_3.rst). Setup and
+  hold are signed off with the propagated clocks of the real tree, so the skew costs
+  slack that the closure has already paid (the ten worst setup paths of R7), not a
+  failure.
+- Mutants: sign-off's mutant run on R7 caught 29 of 30 (96.7% against 85%). The survivor,
+  mutant 4, sets the reset value of the filter's step copy to 1; the locked bench cannot
+  see it, and `make formal` (the step copies equal the step after reset) fails on it
+  (runs/step_copies_1.rst, run M6).
+- Global-route time: 1,583 s in R7 against 422 s in R6. Runs T2 and T3 place the extra
+  time in the stage's design, setup and hold repairs, each slower for a like amount of
+  work on the step copies' netlist (0.64 s against 0.33 s a setup move). A profile of the
+  design repair (`flow/profile_repair.sh`) puts it in the incremental global route that
+  each repair move calls to refresh its wire parasitics, about 520 s against 56 s, while
+  the timer takes about 25 s on each (runs/release_1_2_r8.rst, section 4). Which edges of
+  the placement make those reroutes long is not traced.
+- Excepted endpoints (3,490 against 3,482): at placement the whole difference is the
+  step copies' D and SI pins under the two shift-mode reset exceptions (section 5 of the
+  same record); the final figure's difference of 8 is not split further.
+- Release run: `signoff run signoff/ipr.toml --release` on release 1.2 has not ended.
+  R7's checkout lost its build folder before the run ended, and the rebuild R8 had not
+  reached sign-off at the time of writing (runs/release_1_2_r8.rst).
 
 Reproduction of release 1.1: `make signoff THREADS=8` in a clean checkout of main at
 1465ba7, whose flow inputs are those of 0cdf9f0, from an empty build folder beside the
