@@ -25,19 +25,21 @@ CI      ``.ci/run`` in a clean clone, empty HOME        3531301      6        17
 T2      ``make ci-early``, then the flow to global      0cdf9f0      4        18:20 - 19:40
         route from an empty build folder
 T3      the global-route stage on R8's ``7_cts.odb``    3531301      4        19:39 - 20:09
+CI      ``.ci/run`` in a clean clone, empty HOME        a8ba574      6        22:24 - 22:53
 ======  ==============================================  ===========  =======  =============
 
-The local CI run passed in about 27 minutes (lock, design, bench, coverage, mutants, the
-status test, the flow to global placement with the floorplan check, and the early
-sign-off run).
+Both local CI runs passed, in about 27 and 29 minutes (lock, design, bench, coverage,
+mutants, the status test, the flow to global placement with the floorplan check, and the
+early sign-off run).
 
 2. Stage sums
 =============
 
 The MD5 sums of R8's stage outputs equal those of R7 (``runs/r7/stage_sums.txt``) at
-every stage that R8 has reached, from ``1_synth.v`` to ``9_route.odb``. The detailed route
+every stage that R8 has reached, from ``1_synth.v`` to the ECO's ``9_eco.odb``. The detailed route
 repeated R7's violations by iteration exactly (39,903, 7,499, 6,122, 393, 46, 4, 4, 0).
-R8's sums are in ``runs/r8/stage_sums.txt``.
+The ECO reached R7's figures after legalization (setup +8.0 ps at SS, hold +9.6 ps at FF
+in func). R8's sums are in ``runs/r8/stage_sums.txt``.
 
 3. Run time by stage
 ====================
@@ -57,13 +59,16 @@ scan_stitch            28          42          52
 cts                    262         370         541
 route_global           422         1,583       1,824
 route_detail           5,448       5,966       12,499
+eco                    1,104       995         1,689
+eco_route              5,775       2,273       stopped
 =====================  ==========  ==========  ==========
 
 R8 ran on a machine of the same kind (15 cores, 48 GiB, an Intel Xeon at 2.00 GHz)
 that ran slower than R7's. Its detailed route kept 7.7 to 7.8 threads busy in each iteration and took
 2.1 times as long as R7's for the same result. The first iteration alone took 43.5
-minutes and the second 59.7. The local CI run and runs T2 and T3 shared the machine up to
-detailed route, and the profiles of section 4 (4 threads) during it.
+minutes and the second 59.7. The local CI runs and runs T2 and T3 shared the machine up to detailed
+route, the profiles of section 4 (4 threads) shared it during detailed route, and a
+second local CI run shared the ECO.
 
 4. Where global route spends its time
 =====================================
@@ -113,18 +118,19 @@ Samples in ``sta::`` and ``est::``  23.5%                   3.8%
 ==================================  ======================  ======================
 
 The ``grt::`` samples are FastRoute's overflow and congestion passes
-(``check2DEdgesUsage``, ``getOverflow2Dmaze``, ``updateCongestionHistory``), and the walk
-of an ordered set (``std::_Rb_tree_increment``) lies under them. A call-graph sample of 25 s,
-taken by hand with perf's DWARF unwinding on release 1.2, places them under ``GlobalRouter::updateDirtyRoutes``, which the resizer
-calls from ``resizeToTargetSlew`` through ``ensureWireParasitic`` for each repeater that
-it tries. So every repair move reroutes its nets with the whole router. Taken as shares of the
-repair's time, the router and the set walk take about 520 s on release 1.2 against
-about 56 s on release 1.1, for 206 buffers against 178, while the timer takes about 25 s
-on each. The first global route of release 1.2 also needed two
-overflow-removal iterations against one for release 1.1, which fits a placement with
-more edges at capacity, but which edges send the incremental reroutes into their long
-passes was not traced. The stage is 12% of R7's run time, and its result does not
-depend on the thread count (T3 wrote R7's database with 4 threads).
+(``check2DEdgesUsage``, ``getOverflow2Dmaze``, ``updateCongestionHistory``), and the
+walk of an ordered set (``std::_Rb_tree_increment``) lies under them. A call-graph
+sample of 25 s, taken by hand with perf's DWARF unwinding on release 1.2, places them
+under ``GlobalRouter::updateDirtyRoutes``, which the resizer calls from
+``resizeToTargetSlew`` through ``ensureWireParasitic`` for each repeater that it tries.
+So every repair move reroutes its nets with the whole router. Taken as shares of the
+repair's time, the router and the set walk take about 520 s on release 1.2 against about
+56 s on release 1.1, for 206 buffers against 178, while the timer takes about 25 s on
+each. The first global route of release 1.2 also needed two overflow-removal iterations
+against one for release 1.1, which fits a placement with more edges at capacity, but
+which edges send the incremental reroutes into their long passes was not traced. The
+stage is 12% of R7's run time, and its result does not depend on the thread count (T3
+wrote R7's database with 4 threads).
 
 5. Excepted endpoints
 =====================
@@ -145,8 +151,11 @@ final database was not rebuilt in this session.
 6. Sign-off
 ===========
 
-R8 has not reached its sign-off run. At the time of writing its ECO stage is running.
-The release run of release 1.2 with the release bars is therefore still open.
+R8 did not reach its sign-off run. At 22:53 UTC, about 20 minutes into its ECO route,
+it was stopped so that the session could hand in its work within its time. The stage
+runner keeps every finished stage in R8's build folder, so a later ``make signoff
+THREADS=8`` in the same checkout starts again at the ECO route, if that folder is still
+there. The release run of release 1.2 with the release bars is therefore still open.
 
 7. Own checks, views and xprop
 ==============================

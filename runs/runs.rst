@@ -93,7 +93,7 @@ C7     global route    dde0477     -8.7      -0.01      +8.0      0         not 
 R7     sign-off        dde0477     +7.0      0.00       +8.2      0         0        68322   10,522      release_1_2_r7.rst
 T2     global route    0cdf9f0     -12.3     -0.02      +7.9      0         not run  68641   10,547      release_1_2_r8.rst
 T3     global route    3531301     -8.7      -0.01      +8.0      0         not run  68322   10,522      release_1_2_r8.rst
-R8     detailed route  3531301     -13.5     -0.09      -4.3      0         not run  68322   10,522      release_1_2_r8.rst
+R8     ECO             3531301     +8.0      0.00       +9.6      0         not run  68322   10,522      release_1_2_r8.rst
 =====  ==============  ==========  ========  =========  ========  ========  =======  ======  ==========  ==========================
 
 A commit with a plus sign means the working tree after that commit, with changes that a
@@ -172,5 +172,5 @@ Runs T2 and T3 timed the global-route stage with 4 threads, T2 from an empty bui
 folder at 0cdf9f0 (its databases have run R6's sums) and T3 on run R8's tree database;
 their columns are global route's, with cells and area of placement. Run R8 rebuilt
 release 1.2 with ``make signoff THREADS=8`` from an empty build folder; its databases
-equal R7's up to the routed database, and its columns are R7's extraction of that
-database before the ECO (runs/release_1_2_r7.rst, section 4).
+equal R7's up to the ECO's database, where it was stopped, and its columns are the ECO's
+own extraction.

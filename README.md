@@ -32,9 +32,9 @@ PASS ipr: 29 passed; not applicable: frozen, antenna, levels, faults, record` an
 checkout did not end before the machine stopped, and R7's build folder was lost with it.
 Run R8 (runs/release_1_2_r8.rst) then rebuilt 3531301 with `make signoff THREADS=8` in a
 clean clone beside the lock, from an empty build folder, with no change of the checkout
-during the run. R8's stage outputs equal R7's by their MD5 sums up to the routed
-database, but on this slower machine its detailed route took 12,499 s against R7's
-5,966 s, and R8 had not reached its sign-off run at the time of writing. The release run
+during the run. R8's stage outputs equal R7's by their MD5 sums up to the ECO's
+database. On this slower machine, though, its detailed route took 12,499 s against R7's
+5,966 s, and R8 was stopped in its ECO route, before its sign-off run. The release run
 of release 1.2 is open (Status). Releases 1.0 and 1.1 stay buildable from their commits.
 
 Release 1.1 is commit 0cdf9f0, with the layout of run R6 (runs/release_1_1_r6.rst). Run
@@ -271,8 +271,8 @@ Open:
   step copies' D and SI pins under the two shift-mode reset exceptions (section 5 of the
   same record); the final figure's difference of 8 is not split further.
 - Release run: `signoff run signoff/ipr.toml --release` on release 1.2 has not ended.
-  R7's checkout lost its build folder before the run ended, and the rebuild R8 had not
-  reached sign-off at the time of writing (runs/release_1_2_r8.rst).
+  R7's checkout lost its build folder before the run ended, and the rebuild R8 was
+  stopped in its ECO route (runs/release_1_2_r8.rst).
 
 Reproduction of release 1.1: `make signoff THREADS=8` in a clean checkout of main at
 1465ba7, whose flow inputs are those of 0cdf9f0, from an empty build folder beside the
@@ -306,7 +306,7 @@ The project needs the installed `signoff` command, which is the project's sign-o
 with Verilator 5, Icarus Verilog, Yosys with `read_slang`, OpenROAD, KLayout, the ASAP7
 platform of OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`), Tcl with the Debian package
 `tcllib`, and GNU make. `make model` also needs the Debian package `rumur`, and
-`make formal` needs SymbiYosys with z3.
+`make formal` needs SymbiYosys with z3, and `flow/profile_repair.sh` needs Linux `perf`.
 
 ## Use
 
