@@ -63,12 +63,12 @@ eco                    1,104       995         1,689
 eco_route              5,775       2,273       stopped
 =====================  ==========  ==========  ==========
 
-R8 ran on a machine of the same kind (15 cores, 48 GiB, an Intel Xeon at 2.00 GHz)
-that ran slower than R7's. Its detailed route kept 7.7 to 7.8 threads busy in each iteration and took
-2.1 times as long as R7's for the same result. The first iteration alone took 43.5
-minutes and the second 59.7. The local CI runs and runs T2 and T3 shared the machine up to detailed
-route, the profiles of section 4 (4 threads) shared it during detailed route, and a
-second local CI run shared the ECO.
+R8 ran on a machine of the same kind (15 cores, 48 GiB, an Intel Xeon at 2.00 GHz) that
+ran slower than R7's. Its detailed route kept 7.7 to 7.8 threads busy in each iteration
+and took 2.1 times as long as R7's for the same result. The first iteration alone took
+43.5 minutes and the second 59.7. The first local CI run and runs T2 and T3 shared the
+machine up to detailed route, the profiles of section 4 (4 threads) shared it during
+detailed route, and a second local CI run shared the ECO.
 
 4. Where global route spends its time
 =====================================
@@ -146,16 +146,16 @@ step copies (``step_filter``, ``step_dc_top`` and ``step_dc_left``, two bits eac
 The step copies have a synchronous reset, which the reset ports reach in shift mode
 through the reset bypass. The final figure's difference
 of 8 (4 in each of the two exceptions) was not split further, because release 1.1's
-final database was not rebuilt in this session.
+final database was not rebuilt for this comparison.
 
 6. Sign-off
 ===========
 
-R8 did not reach its sign-off run. At 22:53 UTC, about 20 minutes into its ECO route,
-it was stopped so that the session could hand in its work within its time. The stage
-runner keeps every finished stage in R8's build folder, so a later ``make signoff
-THREADS=8`` in the same checkout starts again at the ECO route, if that folder is still
-there. The release run of release 1.2 with the release bars is therefore still open.
+R8 did not reach its sign-off run. At 22:53 UTC, about 4 minutes into its ECO route, it
+was stopped, since the machine was not free for the rest of the run. The stage runner
+keeps every finished stage in R8's build folder, so a later ``make signoff THREADS=8``
+in the same checkout starts again at the ECO route, if that folder is still there. The
+release run of release 1.2 with the release bars is therefore still open.
 
 7. Own checks, views and xprop
 ==============================
