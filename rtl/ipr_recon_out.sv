@@ -59,6 +59,8 @@ module ipr_recon_out #(
   // ==========================================================================
   // Status reply
   // ==========================================================================
+  // A reply is taken while two slots are free. Credit is withheld while a
+  // reply waits, so that slots drain to two free even under back-pressure.
   // A reply is written in the first cycle without a unit beat at RC. Credit is
   // withheld for one cycle after the reply is taken, so that a gap reaches RC
   // within the pipeline latency even during a long unit.
@@ -94,7 +96,8 @@ module ipr_recon_out #(
       hold_valid <= hold_valid_next;
       gap_done   <= gap_done_next;
       used       <= used_next;
-      credit_q   <= (rec_pop ? credit_popped : credit_kept) && !(hold_valid_next && !gap_done_next);
+      credit_q   <= (rec_pop ? credit_popped : credit_kept) && !(hold_valid_next && !gap_done_next)
+                    && !(st_valid && !st_ready_q);
       st_ready_q <= !hold_valid_next && (rec_pop ? room_popped : room_kept);
     end
   end
