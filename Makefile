@@ -67,7 +67,7 @@ include tests/equiv/equiv.mk
 
 CI_OUT := build/signoff-ci
 
-ci: ci-function status-test flow-ci ci-early
+ci: ci-function status-test status-starve-test flow-ci ci-early
 
 ci-function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/function

@@ -12,12 +12,18 @@ EQUIV_UNITS    := recon_out predict ref_build
 # ----------------------------------------------------------------------------
 # Each unit names its top, its files in rtl/, the internal wires whose
 # meaning changed (left unpaired), gold and gate wires to pair, and the
-# file and edit of its broken copy.
+# file and edit of its broken copy. A unit whose function changed after the
+# base names the same change as an edit of its base file, so that the proof
+# still covers the restructuring alone.
 
 equiv_recon_out_top      := ipr_recon_out
 equiv_recon_out_files    := ipr_fifo.sv ipr_recon_out.sv
 equiv_recon_out_mutated  := ipr_recon_out.sv
 equiv_recon_out_mutation := s/used_kept - COUNT_W'(1)/used_kept - COUNT_W'(2)/
+
+# Credit withheld while a status reply waits, as in the RTL since 5d6a4bc
+equiv_recon_out_base_file := ipr_recon_out.sv
+equiv_recon_out_base_edit := s/\(credit_q   <= .*!gap_done_next)\);/\1 \&\& !(st_valid \&\& !st_ready_q);/
 
 equiv_predict_top        := ipr_predict
 equiv_predict_files      := ipr_pkg.sv ipr_pred_lane.sv ipr_predict.sv
@@ -43,6 +49,12 @@ $(EQUIV_BASE_DIR)/.done:
 	@for file in $(sort $(foreach unit,$(EQUIV_UNITS),$(equiv_$(unit)_files))); do \
 	  git show $(EQUIV_BASE):rtl/$$file > $(EQUIV_BASE_DIR)/$$file || exit 1; \
 	done
+	@$(foreach unit,$(EQUIV_UNITS),$(if $(equiv_$(unit)_base_edit), \
+	  cp $(EQUIV_BASE_DIR)/$(equiv_$(unit)_base_file) $(EQUIV_BASE_DIR)/.unedited || exit 1; \
+	  sed -i "$(equiv_$(unit)_base_edit)" $(EQUIV_BASE_DIR)/$(equiv_$(unit)_base_file) || exit 1; \
+	  if cmp -s $(EQUIV_BASE_DIR)/.unedited $(EQUIV_BASE_DIR)/$(equiv_$(unit)_base_file); then \
+	    echo "$(unit): the edit of its base file changed nothing"; exit 1; \
+	  fi;))
 	@touch $@
 
 # ----------------------------------------------------------------------------
