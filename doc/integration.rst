@@ -66,9 +66,9 @@ resolution window of an edge. The SoC needs no reset synchronizer for the block.
 
 The SoC must keep the following rules:
 
-* Each reset is held low for at least 26.7 ns (16 ``fab_clk`` cycles), alone or together
-  with the other. The functional flops have synchronous resets, so the clock of the domain
-  must run during its reset.
+* Each reset is held low for at least 16 cycles of the slower clock, which is 26.7 ns at
+  the rated frequencies, alone or together with the other. The functional flops have
+  synchronous resets, so the clock of the domain must run during its reset.
 * Both clocks run whenever either side is to leave reset, because the two sides of the
   line swap complete a handshake before any window is requested.
 * The neighbors on the ``cmd_``, ``res_`` and ``rec_`` ports are reset with
@@ -200,10 +200,11 @@ before its start command of CTU k. Other commands may stand between them. The pa
 never waits at the port and never enters the stream's queue. Where no packet is sent, the
 block takes the raster successor, so pictures with one tile column need none.
 
-A unit command with ``ctu_start`` can wait at the port with ``cmd_ready`` low until the
-stream's pending window request is written. In normal decoding the request is written
-long before, and the wait is long only when the fabric is slow to take drains, during a
-fabric reset, and in pictures one or two CTUs wide.
+A unit command with ``ctu_start`` can wait in the block's decode register until the
+stream's pending window request is written, and ``cmd_ready`` falls once one more word has
+been taken behind it. In normal decoding the request is written long before, and the
+wait is long only when the fabric is slow to take drains, during a fabric reset, and in
+pictures one or two CTUs wide.
 
 The block cannot check that an address inside the picture is the true successor. The
 outcome of each fault is given in the following table. In none of these cases does a port

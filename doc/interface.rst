@@ -157,9 +157,10 @@ command is taken, which passes it on to that CTU's request of section 5.2. A dis
 the stream or a core reset drops a kept packet. Where no packet is sent for a CTU, the block takes the raster successor, which is the address plus one,
 or 0 after the last CTU of the picture.
 
-A unit command with ``ctu_start`` of an enabled stream waits at the port with
-``cmd_ready`` low while the request that the stream's previous start command allowed is
-not yet written (section 5.2). That request waits for the drain of the CTU two before it
+A unit command with ``ctu_start`` of an enabled stream waits in the decode register (IPR
+Specification, section 4.1) while the request that the stream's previous start command
+allowed is not yet written (section 5.2), and ``cmd_ready`` falls once one more word has
+been taken behind it. That request waits for the drain of the CTU two before it
 in decoding order, and in pictures one or two CTUs wide sometimes for the CTU before, so
 in normal decoding the start command finds it written. The wait is long only when the
 fabric is slow to take drains, during a fabric reset (section 7), and in pictures one or
@@ -224,8 +225,9 @@ must arrive on the command port in the same unit order as the residual port's un
 Configuration and status packets may stand anywhere between unit commands. A residual
 unit whose command has not yet arrived waits in the residual FIFO and is not an error. The
 command port may lead the residual port by up to two units of each stream, since each
-stream's queue holds two commands. A further unit command of that stream waits at the
-port with ``cmd_ready`` low.
+stream's queue holds two commands. A further unit command of that stream waits in the
+decode register, and ``cmd_ready`` falls once one more word has been taken behind it.
+Command words are handled in order.
 
 3.3 Residual order for the stated rate
 --------------------------------------
@@ -252,9 +254,11 @@ A unit command with component 3 is queued as a discarded unit and sets the packe
 It still acts on its CTU start and end flags, so the stream's windows keep their order.
 
 A unit whose residual ends with ``res_last`` before its full beat count is completed with
-zero residual for the missing beats. A unit whose full beat count arrives without
-``res_last`` takes and drops further beats up to and including ``res_last``. Each case sets
-a sticky error bit of the stream named by the unit's command. No port waits on an error.
+zero residual for the missing beats. An edge-update unit writes 0 for its missing samples.
+A unit whose full beat count arrives without ``res_last`` takes and drops further beats up
+to and including ``res_last``. A discarded unit's residual is checked in the same way,
+against the beat count of its kind and size. Each case sets a sticky error bit of the
+stream named by the unit's command. No port waits on an error.
 
 4. Output port
 ==============
@@ -278,12 +282,14 @@ Bits        Field              Meaning
 4.2 Status reply
 ----------------
 
-A status reply takes one output slot. It is placed at the next beat boundary after the
-request is taken, and can therefore appear between two beats of one unit. The reply is
-formed in the cycle in which the request is taken, and ``clear_errors`` clears the error
-bits after that, so a bit raised in that cycle stays set. ``ctu_address`` is the address of the
-window in the bank named by ``active_bank``. That is the CTU of the stream's last issued
-unit with ``ctu_start``, and 0 before the first, until that CTU has drained and its bank
+A status reply takes one of the block's 8 output slots. It is placed at the next beat
+boundary after the request is handled, which is after every command word before it, and
+behind the unit beats that already hold output slots, so it can appear between two beats
+of one unit. The reply is formed in the cycle in which the request is
+handled, and ``clear_errors`` clears the error bits after that, so a bit raised in that
+cycle stays set. Once the first CTU start of the enable has issued, ``ctu_address`` is the
+address of the window in the bank named by ``active_bank``. That is the CTU of the
+stream's last issued unit with ``ctu_start``, until that CTU has drained and its bank
 has been requested again. From then until the next CTU start issues, it is the address of
 that request, which is the CTU two after it in decoding order. Its fields, with bit
 63 first, are given in the following table.
@@ -296,16 +302,19 @@ Bits        Field              Meaning
 58          ctu64              CTU size 64
 57:50       width_m1           Picture width in CTUs, minus one
 49:42       height_m1          Picture height in CTUs, minus one
-41:26       ctu_address        CTU address of the active bank's window in raster order
+41:26       ctu_address        CTU address of the active bank's window in raster order, 0
+                               until the first CTU start of the enable issues
 25:24       queued             Commands in the stream's queue
 23:21       bank0_state        0 empty, 1 requested, 2 filling, 3 filled, 4 active, 5 draining.
                                A request lost at a fabric reset and not yet sent again
                                shows as 0
 20:18       bank1_state        As bank0_state
 17          active_bank        Bank of the current CTU
-16          busy               A unit of the stream is between issue and write-back
+16          busy               An intra or edge-update unit of the stream is between issue and
+                               write-back
 15:11       errors             Bit 0 disabled-stream command, 1 early res_last, 2 late res_last,
-                               3 packet error, 4 unexpected fill
+                               3 packet error, 4 unexpected fill. Only ``clear_errors`` and a
+                               core reset clear them
 10:0        reserved           0
 ==========  =================  ===============================================================
 
@@ -433,12 +442,13 @@ Unit command and residual of a disabled stream        Both are consumed; see sec
 7. Resets
 =========
 
-Each reset must be held low for at least 16 ``fab_clk`` cycles (26.7 ns), alone or together
-with the other. No port accepts a transfer while the logic behind it is in reset. Each
-ready and valid output falls without a clock when the reset pin of its domain falls, so no
-edge after the fall can complete a transfer, and it rises only on an edge of the port's
-own clock. The outputs after each reset is released are given in the following table,
-with edges counted on the port's clock from the release of the pin.
+Each reset must be held low for at least 16 cycles of the slower clock, which is 26.7 ns at
+the rated frequencies, alone or together with the other. No port accepts a transfer while
+the logic behind it is in reset. Each ready and valid output falls without a clock when
+the reset pin of its domain falls, so no edge after the fall can complete a transfer, and
+it rises only on an edge of the port's own clock. The outputs after each reset is
+released are given in the following table, with edges counted on the port's clock from
+the release of the pin.
 
 =======================  ============================================================
 Output                   After the release
@@ -463,8 +473,9 @@ second edge.
 The neighbors on the ``cmd_``, ``res_`` and ``rec_`` ports must be reset with ``core_rst_n``,
 and the fabric's side of the line-swap ports with ``fab_rst_n``. After a core reset every
 stream is disabled and must be configured again. Until a stream is enabled, its status
-reply then holds ``sid``, ``active_bank`` as 1 and the error bits raised since the reset,
-and every other field is 0. The geometry of an enable before the reset is not kept.
+reply then holds ``sid``, ``active_bank`` as 1, the error bits raised since the reset and
+in ``queued`` its discarded commands that wait in the queue, and every other field is 0.
+The geometry of an enable before the reset is not kept.
 
 After a fabric reset alone, decoding goes on: the windows being filled are requested
 again, with the addresses of their first requests and without waiting for a drain, and the

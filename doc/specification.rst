@@ -140,7 +140,7 @@ Units differ in size and the ports can pause, so the stages are decoupled at thr
   last beat leaves PS. The reference builder holds the unit in RB2, or in RB1 for a unit
   that skips RB2, until then.
 * PS releases a beat only when the beat's residual is present in the residual FIFO and,
-  for a beat that produces output, an output slot is free (section 3.3).
+  for a beat that produces output, the output side gives a credit (section 3.3).
 
 From PS to the output FIFO no stage stalls, so ``rec_ready`` never reaches a pipeline
 register. Write-back always wins arbitration at the SRAMs, so a unit's write-back never
@@ -160,11 +160,15 @@ current prediction.
 The output side has 8 slots, an output FIFO whose head register drives the ``rec_``
 port. A slot is counted as used from the release of an intra beat at PS, or from the
 acceptance of a status reply, until the word leaves on the ``rec_`` port. PS may release
-an intra beat only while a slot is free. Because slots are taken for each
-beat and not for a whole unit, a unit of any size can start with one free slot. A status
-reply enters the FIFO in the first cycle in which no unit beat reaches RC. The credit is
-withheld for one cycle after a reply is accepted, so that such a gap reaches RC within
-the pipeline latency even during a long unit.
+an intra beat only while it holds a credit, which is given while a slot is free. Because
+slots are taken for each beat and not for a whole unit, a unit of any size can start with
+one free slot. A status reply is accepted while two slots are free and no earlier reply
+waits to enter the FIFO. The credit is withheld from the second cycle in which a reply
+waits until the reply is accepted, so the slots drain to two free even when ``rec_ready``
+pauses, and the reply is accepted after at most two words have left on the ``rec_`` port.
+It enters the FIFO in the first cycle in which no unit beat reaches RC. The credit is also
+withheld for one cycle after a reply is accepted, so that such a gap reaches RC within the
+pipeline latency even during a long unit.
 
 The three kinds of unit use the pipeline as given in the following table.
 
@@ -175,7 +179,7 @@ Intra             N x N / 8     One a beat    Above and left words            Bo
                                                                               column
 Edge update       2N / 8,       None          The above word that holds its   Bottom row and right
                   at least 1                  right-edge column               column
-Discard           N x N / 8     None          None                            None
+Discard           As its kind   None          None                            None
 ================  ============  ============  ==============================  ====================
 
 A beat completes at most one above word and one left group of each parity. They go to
@@ -223,8 +227,9 @@ Disable                                Takes effect at once, marks the queue for
 A stream is quiet when none of its banks is draining, its flush marker has returned, no
 stale fill of it is still expected, and none of its units is between issue and
 write-back. A status request is answered from the stream's state in the cycle in which
-it is taken, and one reply can wait for the output side. CTU order packets are also
-handled in the decode register and never enter the queues or wait there (section 6.6).
+the decode register handles it, and one reply can wait for the output side. CTU order
+packets are also handled in the decode register and never enter the queues or wait
+there (section 6.6).
 
 A unit command with the CTU start flag of an enabled stream waits in the decode register
 while the stream's start flag of section 6.6 is set, which holds the command port for
@@ -756,9 +761,17 @@ Output           During a core reset                 During a fabric reset
 ``swi_ready``    Low from the fabric edge that sees  Low
                  the core side's request, until the
                  link runs again
-``swo_valid``    The word on the port until taken,   Low
-                 then the abort word of a packet in
-                 progress, then low
+``swo_valid``    As in normal operation through the  Low
+                 second ``fab_clk`` edge after the
+                 core side's request rises (the
+                 third within the resolution
+                 window), while the request passes
+                 the fabric side's synchronizer.
+                 The request rises at the first
+                 ``core_clk`` edge of the reset.
+                 Then the word on the port until
+                 taken, the abort word of a packet
+                 in progress, and low
 ===============  ==================================  =====================================
 
 After a core reset, ``cmd_ready`` and ``res_ready`` rise one edge after the synchronizer
@@ -903,9 +916,10 @@ until the other side answers, so no window is requested before both sides run.
 7.5 Minimum reset length
 ------------------------
 
-Each reset must be held low for at least 16 ``fab_clk`` cycles (26.7 ns), which is more
-than 31 ``core_clk`` cycles. The same length applies to both resets, alone and together.
-What each reset must clear within its own domain is given in the following table.
+At the rated frequencies each reset must be held low for at least 16 ``fab_clk`` cycles
+(26.7 ns), which is more than 31 ``core_clk`` cycles (section 8). The same length applies
+to both resets, alone and together. What each reset must clear within its own domain is
+given in the following table.
 
 ==========================================================  ==============  ================
 Step                                                        Edges           Time (ns)
@@ -943,7 +957,9 @@ Clock          Period, func    Period, shift   Setup uncertainty   Hold uncertai
 =============  ==============  ==============  ==================  ================
 
 ``core_clk`` is 8 times the 148.5 MHz pixel clock. ``fab_clk`` serves only the line-swap
-ports and the fabric side of the FIFOs.
+ports and the fabric side of the FIFOs. The function holds at any frequency of either
+clock up to its rated one, in any ratio. Each reset is then held for at least 16 cycles of
+the slower clock.
 
 Clock gating is used throughout, and every gate is an ``ICGx1_ASAP7_75t_L``. The RTL
 places gates through ``ipr_clock_gate`` where a register needs one of its own, as for the
@@ -1252,8 +1268,8 @@ as follows, with B = N x N / 8 beats:
 * The next unit reads in t + W + S + B + 7, after the write, because the neighbor memory
   takes an issued unit straight into RA when no other unit is fetching.
 
-The loop is therefore W + S + B + 7 cycles. A 4x4 unit skips RB2, which takes one cycle
-off, so its loop is W + B + 6. The last beat's words are written in one WB cycle
+The loop is therefore W + S + B + 7 cycles. A 4x4 unit skips RB2, so S is 0 and its loop
+is W + B + 7. The last beat's words are written in one WB cycle
 (section 3.3). W is the largest number of words that one SRAM must give. The above
 SRAM gives N/8 words (at least one), doubled with above-right samples, and each left store
 gives half of the N/4 groups, doubled with below-left samples. A 4x4 unit reads a second
@@ -1282,8 +1298,9 @@ no pipelining could shorten it.
 
 The bench measures the loop at the ports as the interval between the first output beats
 of two dependent 4x4 units of one stream, with ``rec_ready`` high and no other unit in
-flight. Both units pass the same fixed path from the first read to the output port, so
-the interval equals the loop.
+flight. The path from a unit's last read to the output port is fixed, so the interval
+equals the first unit's loop when both units have the same W, and otherwise the first
+unit's loop plus the second unit's W less the first's.
 
 13. Limitations
 ===============
