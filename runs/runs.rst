@@ -94,6 +94,8 @@ R7     sign-off        dde0477     +7.0      0.00       +8.2      0         0   
 T2     global route    0cdf9f0     -12.3     -0.02      +7.9      0         not run  68641   10,547      release_1_2_r8.rst
 T3     global route    3531301     -8.7      -0.01      +8.0      0         not run  68322   10,522      release_1_2_r8.rst
 R8     ECO             3531301     +8.0      0.00       +9.6      0         not run  68322   10,522      release_1_2_r8.rst
+D5     RTL             5d6a4bc     n/a       n/a        n/a       n/a       n/a      n/a     n/a         status_reply_1.rst
+M7     RTL             5d6a4bc     n/a       n/a        n/a       n/a       n/a      n/a     n/a         status_reply_1.rst
 =====  ==============  ==========  ========  =========  ========  ========  =======  ======  ==========  ==========================
 
 A commit with a plus sign means the working tree after that commit, with changes that a
@@ -174,3 +176,5 @@ their columns are global route's, with cells and area of placement. Run R8 rebui
 release 1.2 with ``make signoff THREADS=8`` from an empty build folder; its databases
 equal R7's up to the ECO's database, where it was stopped, and its columns are the ECO's
 own extraction.
+Run D5 is the status test under back-pressure on the RTL before and after 5d6a4bc, and
+run M7 the mutant run on 5d6a4bc.
