@@ -9,7 +9,7 @@ follows the intra prediction and reconstruction clauses of H.265.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the final routed block of run R7, the release run of release 1.2, drawn by
+The picture shows the final routed block of run R9, drawn by
 `make layout-png` (flow/layout_png.tcl and flow/layout_png.py) from the final DEF: the six
 SRAMs on the north edge, standard cells in grey, wires from M2 (dark blue) to M7 (white),
 pins in red and yellow.
@@ -17,6 +17,23 @@ pins in red and yellow.
 ## Releases
 
 A release is named by its commit. The repository carries no tags.
+
+Main after 5d6a4bc holds the output credit that is withheld while a status reply waits,
+so that a reply under `rec_ready` back-pressure leaves behind at most about ten unit
+beats (runs/status_reply_1.rst, `make status-starve-test`, which CI runs), and the
+documents made true of the RTL at eleven points. Run R9 (runs/r9/) laid the block out
+anew from synthesis: `make signoff THREADS=8` in a clean clone of 5d6a4bc beside the lock,
+from an empty build folder, with no change of the checkout during the run. Its final
+layout has setup +7.0 ps at SS and hold +6.7 ps at FF (the flow's own extraction,
+runs/r9/final_summary.txt). Its first sign-off pass failed on `rebuilt` and `record`, as a
+first pass does before its views and record are committed, and its own checks failed on
+the listed clock skew alone. With R9's views committed (3b7e831),
+`signoff run signoff/ipr.toml -j 7 --record` in a clone of 3b7e831 beside the lock, on R9's
+build folder, ended `SIGNOFF PASS ipr: 29 passed; not applicable: frozen, antenna, levels,
+faults, record` (setup +6.98 ps, hold +6.69 ps, runs/r9/signoff_record_summary.txt) and
+wrote `runs/signoff.csv`. The `--release` run on the commit that adds that file has not
+run. The sections below still give release 1.2; ECO scripts outside the flow do not
+exist, since every ECO step is a stage of the flow.
 
 Release 1.2 is commit 3531301, with the layout of run R7 (runs/release_1_2_r7.rst). Run R7
 was `make signoff THREADS=8` in a clean clone of main at dde0477 beside the lock, from an
