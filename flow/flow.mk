@@ -49,7 +49,7 @@ endef
 # Stages
 # ----------------------------------------------------------------------------
 
-.PHONY: area-report-final power-by-unit stage-sums synth floorplan pdn scan place-global place scan-stitch scan-shift cts route-global route-detail eco eco-route eco-vt fill gds report-final flow-final flow-ci check-floorplan ir-floorplan layout-png eco-png flow-clean
+.PHONY: area-report-final skew-report power-by-unit stage-sums synth floorplan pdn scan place-global place scan-stitch scan-shift cts route-global route-detail eco eco-route eco-vt fill gds report-final flow-final flow-ci check-floorplan ir-floorplan layout-png eco-png flow-clean
 
 synth:
 	$(call flow_stage,synth,$(FLOW_BUILD)/1_synth.v,\
@@ -283,6 +283,19 @@ area-report-final:
 	  $(OPENROAD) flow/area_report.tcl > $(AREA_REPORTS)/area_final.log 2>&1 \
 	  || { tail -5 $(AREA_REPORTS)/area_final.log; exit 1; }
 	@cat $(AREA_REPORTS)/area_final.txt
+
+# Clock arrival of every core_clk sink at SS on the final database, and the
+# leaves of the sinks outside the widest window of the skew budget
+SKEW_BUDGET_PS ?= 30
+skew-report:
+	@mkdir -p $(AREA_REPORTS)
+	SKEW_DB=$(FLOW_BUILD)/final/ipr.final.odb SKEW_SPEF=$(FLOW_BUILD)/final/ipr.spef \
+	  SKEW_ROWS=$(AREA_REPORTS)/skew_sinks.tsv \
+	  $(OPENROAD) flow/skew_sinks.tcl > $(AREA_REPORTS)/skew_sinks.log 2>&1 \
+	  || { tail -5 $(AREA_REPORTS)/skew_sinks.log; exit 1; }
+	$(PYTHON_EXE) flow/skew_sinks.py $(AREA_REPORTS)/skew_sinks.tsv $(SKEW_BUDGET_PS) \
+	  > $(AREA_REPORTS)/skew_report.txt
+	@cat $(AREA_REPORTS)/skew_report.txt
 
 # Power by unit, summed from the sign-off run's power per instance
 POWER_INSTANCES ?= build/signoff/ipr/power/instances.tsv
