@@ -424,13 +424,13 @@ reports are not copied to ``build/views``. The sign-off run writes its report to
 ``make ir-report RUN=name`` turns the sign-off run's output into the IPR Static IR Report,
 which gives the drop of each rail, the M9 feed pins and the worst region.
 
-The views committed now were built from the final layout of run R7, the layout of release
-1.2 (commit 3531301), in the frozen die of 233.28 um by 146.88 um. The sign-off command
+The views committed now were built from the final layout of run R9, the layout of release
+1.3 (commit 2963153), in the frozen die of 233.28 um by 146.88 um. The sign-off command
 passes on that layout; the project's own target that it misses is given in section 10.
-Against release 1.1 the LEF abstract is unchanged, and in the Liberty views 27 ports
-differ by more than 1 fF of pin capacitance (``cmd_valid`` 4.81 fF and ``cmd_ready``
-4.41 fF at TT, against 0.89 and 0.45 fF), because their port buffers stand about 20 um
-from the pins in this placement.
+Against release 1.2 the LEF abstract is unchanged, and in the Liberty views 41 ports
+differ by more than 1 fF of pin capacitance at TT (``cmd_ready`` 2.18 fF against 4.41 fF,
+``scan_mode`` 7.73 fF against 11.88 fF). A port's pin capacitance is the wire to its port
+buffer and that buffer's input, so it follows the buffer's place in each new placement.
 
 8.2 LEF abstract
 ----------------
@@ -506,29 +506,33 @@ The block does not support the following:
 * A memory built-in self-test. The SRAM arrays are not on a scan chain.
 * Constraints for capture. The SDC covers the func and shift modes only.
 
-Release 1.2 (commit 3531301) is the layout of run R7, on which the sign-off command gives
-SIGNOFF PASS with the locked limits compared. It keeps the function, pins, outline, SRAM
-places and M7 reservation of releases 1.0 and 1.1. One of the project's own targets, which
-is not a limit of the sign-off, is missed and stays open: the clock skew of ``core_clk``,
-32.5 ps at SS against the own budget of 30 ps (23.7 ps at FF). Setup and hold are signed
-off with the propagated clocks of this tree, and the port registers of ``core_clk`` lie
-within the sign-off's port skew limit, so the timing models' port arcs hold their
-arrivals.
+Release 1.3 (commit 2963153) is the layout of run R9, on which the sign-off command gives
+SIGNOFF PASS with the locked limits compared, in its recorded and its release runs. It
+keeps the pins, outline, SRAM places and M7 reservation of releases 1.0 to 1.2, and the
+function that the locked bench checks; against release 1.2 it withholds the output credit
+while a status reply waits (IPR Specification, section 3.3; IPR Interface, section 4.2).
+One of the project's own targets,
+which is not a limit of the sign-off, is missed and stays open: the clock skew of
+``core_clk``, 41.8 ps at SS against the own budget of 30 ps (27.4 ps at FF). Setup and
+hold are signed off with the propagated clocks of this tree, and the port registers of
+``core_clk`` lie within the sign-off's port skew limit (23.8 ps against 42.1 ps at SS),
+so the timing models' port arcs hold their arrivals.
 
-The margins of run R7 are given in the following table. The SoC should not count on more.
+The margins of run R9 are given in the following table. The SoC should not count on more.
 
 =============================  ===========  ===========
-Figure                         Run R7       Limit
+Figure                         Run R9       Limit
 =============================  ===========  ===========
-Setup slack at SS              +7.03 ps     0 ps
-Hold slack at FF               +8.16 ps     0 ps
-Clock pin slew at TT           49.6 ps      60 ps
-Slew at FF                     271.1 ps     320 ps
+Setup slack at SS              +6.98 ps     0 ps
+Hold slack at FF               +6.69 ps     0 ps
+Clock pin slew at TT           43.4 ps      60 ps
+Slew at FF                     278.2 ps     320 ps
 Utilization at placement       45.1%        46% (own)
-Power at the workload          60.19 mW
+Power at the workload          60.09 mW
 =============================  ===========  ===========
 
-Release 1.1 (commit 0cdf9f0, the layout of run R6) had setup +7.07 ps at SS, hold
-+8.63 ps at FF and 45.2% utilization at placement; release 1.0 (the layout of run R1)
-had setup +0.23 ps at SS, hold +6.1 ps at FF and 48.2%. Both stay buildable from their
-commits.
+Release 1.2 (commit 3531301, the layout of run R7) had setup +7.03 ps at SS, hold
++8.16 ps at FF and 45.1% utilization at placement; release 1.1 (commit 0cdf9f0, the
+layout of run R6) had setup +7.07 ps at SS, hold +8.63 ps at FF and 45.2%
+utilization at placement; release 1.0 (the layout of run R1) had setup +0.23 ps at SS,
+hold +6.1 ps at FF and 48.2%. All three stay buildable from their commits.

@@ -96,6 +96,7 @@ T3     global route    3531301     -8.7      -0.01      +8.0      0         not 
 R8     ECO             3531301     +8.0      0.00       +9.6      0         not run  68322   10,522      release_1_2_r8.rst
 D5     RTL             5d6a4bc     n/a       n/a        n/a       n/a       n/a      n/a     n/a         status_reply_1.rst
 M7     RTL             5d6a4bc     n/a       n/a        n/a       n/a       n/a      n/a     n/a         status_reply_1.rst
+R9     sign-off        5d6a4bc     +7.0      0.00       +6.7      0         0        68241   10,513      release_1_3_r9.rst
 =====  ==============  ==========  ========  =========  ========  ========  =======  ======  ==========  ==========================
 
 A commit with a plus sign means the working tree after that commit, with changes that a
@@ -178,3 +179,8 @@ equal R7's up to the ECO's database, where it was stopped, and its columns are t
 own extraction.
 Run D5 is the status test under back-pressure on the RTL before and after 5d6a4bc, and
 run M7 the mutant run on 5d6a4bc.
+Run R9 is the release run of release 1.3, ``make signoff THREADS=8`` from a clean clone at
+5d6a4bc with no change of the checkout, with its recorded sign-off run at 3b7e831 and its
+release sign-off run at 2963153 on the same build folder; its slack columns are
+sign-off's, its DRC column the deck's count, and its cells and area are those of
+placement.
