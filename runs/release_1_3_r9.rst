@@ -378,9 +378,9 @@ less in the tree, 0.01 more in the gates) and the rest of the top (0.064 mW less
 9. Not run
 ==========
 
-No run on another machine, and no second rebuild of 5d6a4bc. A local ``.ci/run`` on the
-commits after 2963153 was not run; they change records, documents and the skew report
-alone. The cause of R7's long
+No run on another machine, and no second rebuild of 5d6a4bc. A local ``.ci/run`` on ac5c545,
+which adds to 2963153 only records, documents and the skew report (a clean clone beside
+the lock, empty HOME, 6 threads), passed in about 14 minutes. The cause of R7's long
 global route (section 2) was not traced, and R9 did not repeat it. The shapes behind the
 detailed route's slow last iterations were not read. The clock skew budget of 30 ps fails
 at SS (section 7) and stays open.
