@@ -285,15 +285,17 @@ area-report-final:
 	@cat $(AREA_REPORTS)/area_final.txt
 
 # Clock arrival of every core_clk sink at SS on the final database, and the
-# leaves of the sinks outside the widest window of the skew budget
+# leaves of the sinks outside the widest window of the skew budget with
+# their drivers' input arrival and delay
 SKEW_BUDGET_PS ?= 30
 skew-report:
 	@mkdir -p $(AREA_REPORTS)
 	SKEW_DB=$(FLOW_BUILD)/final/ipr.final.odb SKEW_SPEF=$(FLOW_BUILD)/final/ipr.spef \
-	  SKEW_ROWS=$(AREA_REPORTS)/skew_sinks.tsv \
+	  SKEW_ROWS=$(AREA_REPORTS)/skew_sinks.tsv SKEW_LEAVES=$(AREA_REPORTS)/skew_leaves.tsv \
 	  $(OPENROAD) flow/skew_sinks.tcl > $(AREA_REPORTS)/skew_sinks.log 2>&1 \
 	  || { tail -5 $(AREA_REPORTS)/skew_sinks.log; exit 1; }
-	$(PYTHON_EXE) flow/skew_sinks.py $(AREA_REPORTS)/skew_sinks.tsv $(SKEW_BUDGET_PS) \
+	$(PYTHON_EXE) flow/skew_sinks.py $(AREA_REPORTS)/skew_sinks.tsv $(AREA_REPORTS)/skew_leaves.tsv \
+	  $(SKEW_BUDGET_PS) \
 	  > $(AREA_REPORTS)/skew_report.txt
 	@cat $(AREA_REPORTS)/skew_report.txt
 
