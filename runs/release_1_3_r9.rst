@@ -336,8 +336,10 @@ and ``flow/skew_sinks.py``) on the final database (``runs/r9/skew_report.txt``) 
 scheduler's queue entries (``sched/_22251_`` to ``sched/_22337_``, 16 to 18 sinks each)
 and one of the reconstruction; early, five buffered leaves of the tree
 (``core_clk_leaf_buffer24`` to ``41``) and gates of the reconstruction and the
-predictor. So the budget is missed by the tails of a few leaves, not by the bulk of the
-tree; no change to the tree stage was tried on this finding.
+predictor. The same report gives the leaf drivers' inputs, from 215.4 to 241.2 ps, and
+their own delays, 25.3 to 46.0 ps. So the budget is missed by the tails of a few
+leaves, not by the bulk of the tree. Trials of the tree stage on this finding are in
+runs/cts_branches_1.rst.
 
 The view checks (``make views-check``) passed: the LEF abstract against the layout, and
 each Liberty view within 2.0 ps of flat timing at SS, TT and FF

@@ -297,9 +297,12 @@ Open:
   after six attempts on the tree (runs/cts_balance_1.rst, runs/cts_leaves_1.rst to
   runs/cts_leaves_3.rst). R9's routed tree had the same 41.8 ps before the ECO, and
   `make skew-report` puts 12,096 of its 12,357 sinks inside one 30 ps window: the 261
-  outside hang on 26 leaves, eight of them late gated leaves of the scheduler's queue
-  entries and five early buffered leaves (runs/r9/skew_report.txt, runs/release_1_3_r9.rst,
-  section 7). No change to the tree stage was tried on this finding. Setup and hold are
+  outside hang on 26 leaves, eight of them late ICGx5 leaves of the scheduler's queue
+  entries under one tree buffer and five early BUFx4 leaves under two lightly loaded ones
+  (runs/r9/skew_report.txt). The leaf inputs spread from 215.4 to 241.2 ps, more than the
+  leaf sizes can take up. Trials T4 to T6 (runs/cts_branches_1.rst) moved the early end
+  by about 5 ps by making early tree buffers weaker, but not the late end. None of them
+  is in the flow. Setup and hold are
   signed off with the propagated clocks of the real tree, so the skew costs slack that
   the closure has already paid (the ten worst setup paths of R9 capture 30 to 46 ps
   early), not a failure.
