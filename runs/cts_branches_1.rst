@@ -1,20 +1,20 @@
 .. ============================================================================
-.. cts_branches_1.rst : runs T4 to T6, the tails of the core_clk skew
+.. cts_branches_1.rst : runs T4 to T7, the tails of the core_clk skew
 .. ============================================================================
 
 =================================================
-Runs T4 to T6: the tails of the core_clk skew
+Runs T4 to T7: the tails of the core_clk skew
 =================================================
 
 1. What was run
 ===============
 
 ``make skew-report`` on run R9's final database, then three trials of the tree stage,
-each in a clone of main (ac5c545 for T4 and T5, 2109f74 for T6; both hold the flow of
-782c946) with a copy of R9's build folder up to the stitched
+each in a clone of main (ac5c545 for T4, T5 and T7, 2109f74 for T6; both hold the flow
+of 782c946) with a copy of R9's build folder up to the stitched
 database (``6_1_stitch.odb``), whose stages up to the scan stitching the stage runner
 found unchanged. Each trial changed only ``flow/cts.tcl`` in its clone; none of the
-changes is committed. T4 and the first two variants of T5 were stopped in the tree stage;
+changes is committed. T4, the first two variants of T5 and T7 were stopped in the tree stage;
 T5 and T6 ran the tree stage and global route. T5 ran with 8 threads, T6 with 6 beside
 it.
 
@@ -71,6 +71,12 @@ inputs were compared with the median of its clock's last buffers, through four p
 
 T6: T5 with leaves of 12 flops (at most 14) in place of 16 (at most 18).
 
+T7: T5 with both balances aiming at the 75th percentile of their clock's arrivals in
+place of the median, so that early branches and leaves take more delay. The branch
+balance ended where T5's did (leaf inputs 255.5 to 278.8 ps), held by the slew bound, and
+the leaf spread after the tree was 287.5 to 324.3 ps (5% to 95%, 296.4 to 317.5 ps),
+against T5's 286.7 to 324.3 ps. T7 was stopped in the tree stage.
+
 4. Results
 ==========
 
@@ -107,7 +113,7 @@ and 284 hold buffers against R9, and setup TNS at global route doubled.
 Balancing the last buffers can take up the early tail, about 5 ps of the 11.8 ps by which
 R9 misses the budget. The late tail is set above the last buffers: the tree builder
 delivers the scheduler's queue-entry region about 26 ps after the earliest branch. Neither
-weaker early branches nor smaller leaves reach it. Splitting late leaves after the tree
+weaker early branches, a later balance target nor smaller leaves reach it. Splitting late leaves after the tree
 makes it worse (T4).
 
 None of these changes is in the flow. T5 alone would not close the budget, and it has not

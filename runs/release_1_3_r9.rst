@@ -150,7 +150,9 @@ stayed at +7.0 ps, and the SLVT share stayed at 13.0%.
 
 So the SRAM data input that the hold repair did not move was mended by the swaps'
 clock-leaf step, on a routed database and with no new wire. The hold repair's failure
-there (two endpoints left in each pass) is a weakness of the ECO stage. The way that
+there (two endpoints left in each pass) is a weakness of the ECO stage. Setup at that
+pin had 223.1 ps of slack at SS on the ECO route's database, so setup did not bar a
+delay cell there; why the repair left the endpoint was not traced. The way that
 'signoff help closing' gives for endpoints that the repair leaves, a delay cell placed by
 ``insert_buffer -load_pins``, is not in the flow and was not tried.
 

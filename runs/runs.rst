@@ -100,6 +100,7 @@ R9     sign-off        5d6a4bc     +7.0      0.00       +6.7      0         0   
 T4     tree            ac5c545+    n/a       n/a        n/a       n/a       not run  68241   10,513      cts_branches_1.rst
 T5     global route    ac5c545+    -12.9     -0.03      +7.7      0         not run  68241   10,513      cts_branches_1.rst
 T6     global route    2109f74+    -18.0     -0.08      +7.0      0         not run  68241   10,513      cts_branches_1.rst
+T7     tree            ac5c545+    n/a       n/a        n/a       n/a       not run  68241   10,513      cts_branches_1.rst
 =====  ==============  ==========  ========  =========  ========  ========  =======  ======  ==========  ==========================
 
 A commit with a plus sign means the working tree after that commit, with changes that a
@@ -187,6 +188,6 @@ Run R9 is the release run of release 1.3, ``make signoff THREADS=8`` from a clea
 release sign-off run at 2963153 on the same build folder; its slack columns are
 sign-off's, its DRC column the deck's count, and its cells and area are those of
 placement.
-Runs T4 to T6 took R9's stitched database through tree stages that were not committed,
-T4 stopped in the tree stage, T5 and T6 through global route; their columns are global
+Runs T4 to T7 took R9's stitched database through tree stages that were not committed,
+T4 and T7 stopped in the tree stage, T5 and T6 through global route; their columns are global
 route's, with R9's cells and area of placement.

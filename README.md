@@ -300,7 +300,7 @@ Open:
   outside hang on 26 leaves, eight of them late ICGx5 leaves of the scheduler's queue
   entries under one tree buffer and five early BUFx4 leaves under two lightly loaded ones
   (runs/r9/skew_report.txt). The leaf inputs spread from 215.4 to 241.2 ps, more than the
-  leaf sizes can take up. Trials T4 to T6 (runs/cts_branches_1.rst) moved the early end
+  leaf sizes can take up. Trials T4 to T7 (runs/cts_branches_1.rst) moved the early end
   by about 5 ps by making early tree buffers weaker, but not the late end. None of them
   is in the flow. Setup and hold are
   signed off with the propagated clocks of the real tree, so the skew costs slack that
@@ -312,7 +312,8 @@ Open:
   the RTL before 5d6a4bc, and `make status-starve-test` fails on it (run M7). The locked
   bench sees neither.
 - ECO hold repair: in R9 it left two endpoints in each pass, the worst an SRAM data input
-  at +4.0 ps at FF, and the threshold swaps after the route mended it (+6.7 ps). A delay
+  at +4.0 ps at FF, and the threshold swaps after the route mended it (+6.7 ps). Setup
+  there had 223.1 ps of slack at SS, so why the repair left it was not traced. A delay
   cell placed by `insert_buffer -load_pins` for such endpoints is not in the flow.
 - ECO route: its first attempt in R9 stopped on pins without an access point (DRT-1231)
   at the scan enables of two registers that the ECO had not changed; the second attempt routed
